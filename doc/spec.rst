@@ -1,0 +1,512 @@
+BBMUX specification
+===================
+
+BBMUX is an eight-stream DVB-S2X mode adapter and time-slicing baseband-frame
+multiplexer on IHP SG13G2. Stream-tagged 188-byte transport packets enter on an
+8-bit port, null packets are deleted and counted, each packet is stamped with a
+22-bit input clock reference (ISCR) and stored in its stream's 8 KB ring. When
+the modulator requests a frame, the scheduler picks one stream whose choice
+keeps all eight receiver-buffer models within their bounds, and the frame
+builder sends one normal BBFRAME of that stream on a 16-bit port at half the
+core rate. Each frame carries one stream (multiple input stream mode), so one
+frame of 3,637 sixteen-bit words leaves every 3,637 ``out_clk`` cycles when the
+modulator requests back to back.
+
+The standards cited are ETSI EN 302 307-1 (DVB-S2), clause 5.1 "Mode
+adaptation" with its sub-clauses on the input stream synchronizer (5.1.5),
+null-packet deletion (5.1.6), the CRC-8 encoder (5.1.4), the base-band header
+(5.1.6 in the 2014 edition numbering, "Base-Band Header insertion"), and clause
+5.2 "Stream adaptation" (padding 5.2.1 and base-band scrambling 5.2.2), and
+ETSI EN 302 307-2 (DVB-S2X), clause 5.1 for the extended roll-off field. Where
+this specification fixes a choice that the standard leaves to the implementer,
+the choice is stated here and the reference model follows it.
+
+Numbers used below
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Core clock ``clk``
+     - 103 MHz, period 9.708 ns
+     -
+   * - ``out_clk``
+     - 51.5 MHz, period 19.416 ns
+     - ``clk`` divided by 2
+   * - BBFRAME length
+     - 58,192 bits, 3,637 words
+     - Kbch of a normal frame at code rate 9/10, 16 bits a word
+   * - BBHEADER
+     - 80 bits, 5 words
+     -
+   * - Largest data field
+     - 58,112 bits, 3,632 words
+     - 58,192 less the header
+   * - User packet (UP) on air
+     - 192 bytes, 96 words, UPL = 1,536 bits
+     - 188 packet bytes, 3 ISSY bytes, 1 DNP byte
+   * - Stored packet
+     - 24 words of 64 bits
+     - one UP exactly
+   * - Data ring
+     - 42 slots a stream, 1,008 of 1,024 words
+     - 8 KB macro a stream
+   * - Metadata ring
+     - 64 entries a stream
+     - 256 entries a macro, 4 streams a macro
+   * - ISCR tick
+     - 38.835 ns (``clk`` / 4, 25.75 MHz)
+     - wraps after 2^22 ticks = 162.9 ms
+   * - Frame time ``F``
+     - 1,819 ticks (70.6 us)
+     - 3,637 x 2 core cycles / 4, rounded up
+   * - Projection ``P``
+     - 1,821 ticks
+     - 11 cycles from snapshot to launch plus one frame, / 4, rounded down
+
+Clocks and resets
+-----------------
+
+``clk`` drives the whole core, all ten SRAMs and the output port. ``in_clk``
+(up to 100 MHz, asynchronous) clocks the input capture and the write side of
+the input FIFO. ``spi_sclk`` (up to 20 MHz, asynchronous) clocks the SPI shift
+logic. ``out_clk`` is the output of a toggle register on ``clk`` and leaves on
+its own pad beside the output data.
+
+While ``test_mode`` is high, ``in_clk`` and ``spi_sclk`` are replaced by
+``clk`` in ``bbmux_clock_mux``, and every asynchronous reset comes straight from
+the ``rst_n`` pad, so that no scan data can clear a domain during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Clears
+     - Minimum length
+     - Other domains meanwhile
+   * - chip reset
+     - ``rst_n`` low
+     - everything, including the SPI holding register
+     - 4 cycles of the slowest running clock of ``clk`` and ``in_clk``; with
+       ``in_clk`` stopped, ``in_clk`` side leaves reset on its third edge
+     - not applicable
+   * - input-port reset
+     - ``CTRL.IN_RESET`` = 1, or BIST busy
+     - ``bbmux_in_port``, both sides of the FIFO, the adapter's partial packet
+     - one SPI write to set and one to clear (over 2 us); held in hardware for
+       the whole BIST run
+     - the core keeps sending frames from what is stored; ``in_clk`` may stop
+   * - SPI reset
+     - ``spi_cs_n`` high, or the slave not armed
+     - bit counter, shift register, ``spi_miso`` output register
+     - half an ``spi_sclk`` period (the SPI timing itself)
+     - a write already handed over completes in the core
+   * - datapath flush
+     - BIST busy
+     - ring and metadata pointers, models, scheduler offsets, framer state,
+       DNP counters
+     - the whole BIST run
+     - ``out_req`` is ignored
+
+The chip reset is synchronized separately in ``clk`` and ``in_clk`` by
+``bbmux_reset_sync`` (asserted at once, released on the second edge). The
+input-port reset is asserted asynchronously on both sides of the FIFO and
+released through a synchronizer in each domain, so the FIFO pointers on both
+sides are zero before either side runs. The SPI slave arms in the core: after
+chip reset, the core must see ``spi_cs_n`` high on two successive ``clk``
+edges before the shift logic may leave reset. A chip reset released in the
+middle of a transfer therefore ignores the rest of that transfer, and the
+master must keep ``spi_cs_n`` high for at least 40 ns after the chip reset ends
+before the first transfer.
+
+Input port
+----------
+
+Bytes arrive on ``in_data[7:0]`` with ``in_valid`` on rising edges of
+``in_clk``. ``in_sop`` marks the first byte (the 0x47 sync byte) of a 188-byte
+transport packet, and ``in_stream[2:0]`` is sampled with it. Gaps (``in_valid``
+low) may appear anywhere. Bytes are packed eight to a 64-bit word, first byte in
+bits 63:56. The 24th word of a packet holds bytes 184 to 187 in bits 63:32 and
+zero below.
+
+A packet that is cut short by a new ``in_sop`` is ended with an abort word, and
+the adapter discards it whole and sets ``STATUS.IN_ERROR``. Bytes outside a
+packet are ignored. If the FIFO is full when a word must be written, the rest
+of that packet is discarded and an abort word is written as soon as there is
+room. With the adapter able to take a word every second core cycle and the port
+giving at most one every eight ``in_clk`` cycles, the FIFO does not fill in
+normal operation.
+
+FIFO word: bit 69 abort, bit 68 start of packet, bit 67 end of packet, bits
+66:64 stream, bits 63:0 data.
+
+Mode adaptation
+---------------
+
+The adapter takes one FIFO word a cycle and handles the packet by its first
+word:
+
+1. A packet of a disabled stream (``STREAM_CTRL.ENABLE``) is discarded and not
+   counted.
+2. A null packet (PID 0x1FFF, bits 52:40 of the first word) of a stream with
+   ``STREAM_CTRL.NPD_EN`` set is deleted and the stream's DNP counter
+   increments, unless the counter is already 255. At 255 the null packet is
+   kept as a useful packet, as EN 302 307-1 5.1.6 requires.
+3. A packet that finds its data ring at 42 slots or its metadata ring at 64
+   entries is dropped whole, ``STREAM_STAT.DROP_COUNT`` increments (saturating)
+   and ``STATUS.DROP[s]`` is set.
+4. Otherwise the packet is stored in the next slot of its ring. The ISCR at the
+   moment the first word is taken is its timestamp. At the last word the slot
+   and a metadata entry {DNP, ISCR} are committed, and the DNP counter returns
+   to zero.
+
+The adapter computes the packet's CRC-8 over bytes 1 to 187 (the useful part
+without the sync byte) and stores it in bits 31:24 of the 24th word. The CRC-8
+is the one of EN 302 307-1 5.1.4: generator x^8 + x^7 + x^6 + x^4 + x^2 + 1,
+register cleared before the first bit, bits taken most significant first, no
+final inversion.
+
+Stored slot ``k`` of stream ``s`` occupies words ``24 k`` to ``24 k + 23`` of
+macro ``s``.
+
+User packet on air
+------------------
+
+Each UP is 192 bytes, in this order (EN 302 307-1 5.1.5 and 5.1.6, with ISSY
+and DNP appended to the packet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0
+     - CRC-8 of the previous UP of the same stream (zero for the first UP after
+       reset or BIST), in place of the sync byte
+   * - 1 to 187
+     - packet bytes 1 to 187
+   * - 188 to 190
+     - ISSY, long ISCR format: bits 23:22 = ``10``, bits 21:0 = the packet's
+       ISCR
+   * - 191
+     - DNP: null packets deleted immediately before this packet
+
+Rings and metadata
+------------------
+
+Each stream has a data ring of 42 slots in its 1024x64 macro and a metadata
+ring of 64 entries in its two-port macro (streams 0 to 3 in the first, 4 to 7
+in the second, entry address ``64 (s mod 4) + index``). Three metadata pointers
+run per stream, each with a wrap bit:
+
+* ``wr``, the next entry to write (packets committed),
+* ``sch``, the first packet not yet completely given to a frame,
+* ``rel``, the oldest packet that the receiver model still holds.
+
+``wr - sch`` is the stream's packet count in the chip, ``sch - rel`` the model's
+occupancy, and the ring is full at ``wr - rel = 64``. A metadata entry therefore
+lives until the receiver releases its packet. This gives two configuration
+limits: the programmed delay times the stream's packet rate must stay below 64
+packets, and a stream may not bring more than 41 packets in two frame times
+(about 436 Mbps) while other streams are enabled. Beyond them packets are
+dropped whole and counted, and no other packet is damaged.
+
+The data ring counts occupied slots. A slot is freed when the frame builder has
+read its last word. The SRAM port takes the frame builder's read first; a write
+that meets a read of the same macro waits one cycle in the adapter.
+
+Receiver-buffer model
+---------------------
+
+The ISCR counter counts ``clk`` / 4 and runs from reset. Every time comparison
+is a signed 22-bit difference, valid while the two times lie within 2^21 ticks
+(81.4 ms). The programmed delay plus the longest wait of a packet in the chip
+must stay below that.
+
+A packet of stream ``s`` with timestamp ``t`` is due at the receiver at
+``t + DELAY[s]``, when the receiver's own buffer hands it on. The model of
+stream ``s`` holds the packets that have been given to a frame and not yet
+released. The release engine visits one stream a cycle in turn; it releases the
+model's oldest packet when the current ISCR minus its due time is not negative.
+Packets given to a frame count in the model from the pick, which is
+conservative by at most one frame.
+
+Scheduler
+---------
+
+A pick starts 12 core cycles before the edge that will launch the frame's first
+header word, 14 with fewer than eight lanes. In cycle 1 the scheduler copies the
+ISCR (``T``) and, for each stream, its enable, packet count ``c``, offset ``o``
+(words of its oldest packet already sent, 0 to 95), oldest timestamp ``h``,
+model occupancy ``m``, arrivals in the last frame interval ``a``, ``DELAY`` and
+``BOUND``. The frame being judged ends at ``E = T + P``.
+
+Each lane evaluates one stream (two in turn with fewer than eight lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Definition
+   * - data
+     - ``c > 0``
+   * - avail
+     - ``96 c - o`` words
+   * - words
+     - ``min(avail, 3632)``, the data field in words (DFL = 16 words)
+   * - delivered
+     - ``c`` if ``avail <= 3632``, else 38 if ``o >= 16``, else 37: packets whose
+       last word lies in the frame
+   * - new offset
+     - 0 if ``avail <= 3632``, else ``o + 3632 - 96 delivered``
+   * - occupancy ok
+     - ``m + delivered <= BOUND``
+   * - slack
+     - ``h + DELAY - E`` as a signed 22-bit number; 2^21 - 1 without data
+   * - late
+     - data and slack below 0: the oldest packet reaches the receiver after it
+       is due
+   * - can wait
+     - no data, or slack of at least ``F``
+   * - ring slack
+     - with ``a > 0``: ``(floor((41 - min(c, 41)) / a) - 1) x F``, floored at 0;
+       otherwise 2^21 - 1
+   * - urgent
+     - data and ``c + 2 a > 41``: the ring would pass 41 packets by the end of
+       the next frame
+   * - key
+     - the smaller of slack and ring slack (signed)
+
+A stream is feasible when it is enabled, has data, its occupancy is ok, it is
+not late, and every other stream can wait. A padding-only frame is feasible
+when every stream can wait. The pick takes, in this order:
+
+1. among enabled urgent streams, the smallest key;
+2. among feasible streams, the smallest key;
+3. a padding-only frame (DFL = 0) when it is feasible or when no enabled stream
+   has data; its ISI is the enabled stream with the smallest key, or stream 0
+   when none is enabled;
+4. otherwise, among enabled streams with data, the smallest slack.
+
+Ties go to the lower stream number. Rule 4 sets ``STATUS.NO_FEASIBLE`` and
+counts in ``PICK_COUNT.NO_FEASIBLE``. Rule 3 counts in ``PICK_COUNT.PADDING``.
+At each pick, every stream that is late sets ``STATUS.LATE[s]`` and counts in
+its ``STREAM_STAT.LATE_COUNT``. The picked stream's offset becomes the new
+offset and ``sch`` advances by delivered packets.
+
+Rule 1 takes ring overflow ahead of deadlines. Because the key also holds the
+ring slack, streams whose rings fill together are served in turn before any of
+them becomes urgent.
+
+Frame builder and output port
+-----------------------------
+
+The output port samples ``out_req`` on every core edge at which ``out_clk``
+rises. A sample taken high while no request waits registers a request. A
+waiting request is taken by the next pick, so a modulator that holds
+``out_req`` high gets frames back to back, and one that pulses it for one
+``out_clk`` period gets one frame. While BIST is busy ``out_req`` is ignored.
+
+With the port idle, the pick starts in the cycle after the capture edge and the
+first header word leaves on the 12th core edge after capture (14 with fewer
+than eight lanes), which is the 6th (7th) ``out_clk`` rising edge after the one
+that sampled ``out_req``. While a frame is being sent, the pick starts so that
+the next frame's first word leaves on the edge after the current frame's last
+word.
+
+A frame is 3,637 words, each held for one ``out_clk`` period and launched on a
+core edge at which ``out_clk`` rises. ``out_valid`` is high for every word of a
+frame, ``out_sof`` with its first word. Between frames ``out_valid``,
+``out_sof`` and ``out_data`` are low.
+
+BBHEADER (EN 302 307-1 5.1.6, words sent most significant byte first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 15:8
+     - Bits 7:0
+   * - 0
+     - MATYPE-1: TS/GS = 11, SIS/MIS = 0, CCM/ACM = ``CTRL.CCM``, ISSYI = 1,
+       NPD = 1, RO = ``CTRL.RO``
+     - MATYPE-2: ISI = picked stream number
+   * - 1
+     - UPL = 1536
+     -
+   * - 2
+     - DFL = 16 x words
+     -
+   * - 3
+     - SYNC = 0x47
+     - SYNCD bits 15:8
+   * - 4
+     - SYNCD bits 7:0
+     - CRC-8 of bytes 0 to 8 (MODE = 0, normal mode)
+
+SYNCD is the distance in bits from the start of the data field to the first UP
+that starts in it: 0 when the offset is 0, ``16 (96 - o)`` when that is below
+DFL, and 0xFFFF when no UP starts in the data field (also for DFL = 0).
+
+The data field carries the stream's UPs from its offset onwards, and padding
+words of zero follow up to word 3,636. The whole frame, header included, is
+scrambled (EN 302 307-1 5.2.2): a 15-bit register with cells 1 to 15 is loaded
+with 100101010000000 (cell 1 first) at the first bit of each frame; for each
+bit, the sequence bit is cell 14 XOR cell 15, the register shifts towards cell
+15, and the sequence bit enters cell 1. The sent bit is the frame bit XOR the
+sequence bit, most significant bit of each word first.
+
+SPI and registers
+-----------------
+
+The SPI port is a slave in mode 0, most significant bit first. A transfer is a
+read flag (1 = read), a 7-bit address, on a read eight turnaround bits, then 32
+data bits. ``spi_miso`` is launched on rising edges, one period before the
+master samples it, and is released while ``spi_cs_n`` is high. The register map,
+the access rules and the outcome of colliding requests are in the interface
+document.
+
+A write is loaded at the 40th rising edge into a holding register that only
+the chip reset clears, and a toggle hands it to the core, so ``spi_cs_n`` may
+rise right after the last edge. A read hands the address over after the 8th
+edge, and the core returns the data with a toggle before the 16th edge.
+
+Memory BIST
+-----------
+
+BIST runs March C- (up: w0; up: r0 w1; up: r1 w0; down: r0 w1; down: r1 w0;
+up: r0) with all-zero and all-one words through the macros' functional ports,
+one row at a time: packet macros 0 to 3 with metadata macro 0, then 4 to 7
+with metadata macro 1. A start (``BIST.START``) is accepted only while
+``CTRL.IN_RESET`` is 1 and no frame is being sent or waiting; otherwise it sets
+``STATUS.BIST_REFUSED``. While BIST runs, the input-port reset is held in
+hardware, the datapath is flushed and ``out_req`` is ignored. A run takes
+20,480 cycles (about 199 us). ``BIST.FAIL`` has one bit a macro (0 to 7 the
+packet macros, 8 and 9 the metadata macros).
+
+Configuration limits
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Reason
+   * - ``DELAY[s]`` x packet rate below 64 packets
+     - metadata entries live until release
+   * - at most 41 packets of one stream in two frame times while others are
+       enabled
+     - 42 slots a ring
+   * - ``DELAY[s]`` plus the longest wait in the chip below 2^21 ticks
+     - signed ISCR differences
+   * - ``BOUND[s]`` at least 38
+     - a full frame delivers up to 38 packets
+   * - ``spi_cs_n`` high for 40 ns after chip reset before a transfer
+     - the slave arms in the core
+
+Units and their interfaces
+--------------------------
+
+Per-stream buses are packed with stream ``s`` at bits ``W s + W - 1`` down to
+``W s``. Every module clocked by ``clk`` has ``rst_n`` (asynchronous, active
+low), and those with register banks have ``test_en`` (``scan_en``), which
+makes every ``bbmux_clock_gate`` pass the clock. ``flush`` is a synchronous
+clear of the datapath state while BIST runs. Cycle numbers count core edges: a
+signal "in cycle n" is valid between edge n and edge n + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Signals
+     - Timing and meaning
+   * - FIFO write (``bbmux_in_port`` to ``bbmux_in_fifo``)
+     - ``fifo_wr``, ``fifo_wdata[69:0]``, ``fifo_full``
+     - a word is written on each ``in_clk`` edge with ``fifo_wr`` and not
+       ``fifo_full``
+   * - FIFO read (``bbmux_in_fifo`` to ``bbmux_adapter``)
+     - ``fifo_empty``, ``fifo_rdata``, ``fifo_pop``
+     - show-ahead: ``fifo_rdata`` is the oldest word while not empty, and
+       ``fifo_pop`` removes it at the edge
+   * - packet write (adapter to ``bbmux_buffer``)
+     - ``wr_valid``, ``wr_stream``, ``wr_addr[9:0]``, ``wr_data[63:0]``,
+       ``wr_ready``
+     - taken at the edge where both are high; ``wr_ready`` is low when
+       ``rd_valid`` names the same stream in that cycle, or while BIST owns the
+       macros
+   * - commit (adapter to buffer, meta, sched)
+     - ``commit_valid``, ``commit_stream``, ``commit_iscr``, ``commit_dnp``
+     - one cycle, after the packet's last word was taken: the slot counts as
+       occupied and a metadata entry is written at ``wr``
+   * - ring levels
+     - ``buf_count[47:0]`` (6 bits), ``meta_full[7:0]``
+     - occupied data slots (0 to 42); metadata ring at 64 entries
+   * - packet read (``bbmux_framer`` to buffer)
+     - ``rd_valid``, ``rd_stream``, ``rd_addr``; ``rd_data_valid``,
+       ``rd_data[63:0]``
+     - a request in cycle n returns its word in cycle n + 5; the framer
+       registers it at edge n + 6. One request a cycle at most
+   * - slot free (framer to buffer)
+     - ``free_valid``, ``free_stream``
+     - one cycle, when the read of a slot's 24th word is issued
+   * - metadata read (framer to ``bbmux_meta``)
+     - ``frd_valid``, ``frd_stream``, ``frd_index[5:0]``, ``frd_ready``;
+       ``frd_data_valid``, ``frd_iscr``, ``frd_dnp``
+     - request held until ``frd_ready``; the entry returns with a one-cycle
+       ``frd_data_valid`` within 4 cycles; one request outstanding
+   * - stream levels (meta to sched and model)
+     - ``chip_count[55:0]`` (7 bits, ``wr - sch``), ``model_occ[55:0]`` (7 bits,
+       ``sch - rel``), ``head_iscr[175:0]`` and ``head_valid[7:0]`` (entry at
+       ``sch``), ``oldest_iscr[175:0]`` and ``oldest_valid[7:0]`` (entry at
+       ``rel``)
+     - a valid bit is high only when the entry exists and its copy is current;
+       it falls in the cycle after its pointer moves and returns within 16
+       cycles
+   * - schedule advance (sched to meta)
+     - ``adv_valid``, ``adv_stream``, ``adv_count[5:0]``
+     - with ``pick_valid``: ``sch`` moves by the delivered packets
+   * - release (``bbmux_model`` to meta)
+     - ``rel_valid``, ``rel_stream``
+     - one cycle: ``rel`` moves by one. The model never releases a stream
+       whose ``oldest_valid`` is low
+   * - pick (framer and ``bbmux_sched``)
+     - ``pick_start``; ``pick_valid``, ``pick_stream``, ``pick_words[11:0]``,
+       ``pick_offset[6:0]``, ``pick_padding``, ``pick_rule[1:0]``
+     - ``pick_start`` in cycle 0 (only in a cycle that starts at an
+       ``out_clk``-aligned edge); snapshot at edge 1; ``pick_valid`` in cycle
+       6, or 7 with fewer than eight lanes; the first header word is launched at
+       edge 12, or 14. ``pick_offset`` is the stream's offset before the pick
+   * - late (sched to regs)
+     - ``late_valid``, ``late[7:0]``
+     - with ``pick_valid``
+   * - output words (framer to ``bbmux_out_port``)
+     - ``out_phase``; ``word_valid``, ``word_sof``, ``word_data[15:0]``
+     - ``out_phase`` is high in a cycle that ends at an aligned edge (where
+       ``out_clk`` rises); the port registers the word at each aligned edge
+   * - frame request (out port to framer)
+     - ``req_pending``, ``req_take``
+     - ``req_pending`` is set at an aligned edge that samples ``out_req`` high,
+       and clears at the edge after ``req_take``, which the framer raises with
+       ``pick_start``
+   * - framer status
+     - ``frame_start``, ``busy``
+     - ``frame_start`` in the cycle the first word of a frame is presented;
+       ``busy`` from ``pick_start`` until the last word is launched
+   * - SPI handover (``bbmux_spi`` to ``bbmux_regs``)
+     - ``req_toggle``, ``req_write``, ``req_addr[6:0]``, ``req_wdata[31:0]``;
+       ``rsp_toggle``, ``rsp_rdata[31:0]``
+     - each request flips ``req_toggle`` after its fields are stable; the core
+       flips ``rsp_toggle`` after ``rsp_rdata`` is stable; both fields stay
+       unchanged until the next flip
+   * - BIST port (``bbmux_bist`` to buffer and meta)
+     - ``bist_active``, ``bist_row``, ``bist_we``, ``bist_re``,
+       ``bist_addr[9:0]``, ``bist_wbit``, ``bist_ebit``; ``bist_fail``
+     - one operation a cycle on every macro of the row (metadata macros only
+       below address 256, write on port A, read on port B); write data is
+       ``bist_wbit`` in every bit; a read's word is compared with ``bist_ebit``
+       in the buffer or meta, and a mismatch gives a one-cycle fail bit for that
+       macro within 5 cycles
