@@ -1,6 +1,249 @@
 BBMUX interface
 ===============
 
+BBMUX has three ports and a few control pins. Transport packets enter on
+the 8-bit input port with its own clock ``in_clk``, frames leave on the 16-bit
+output port with the forwarded clock ``out_clk``, and the registers are reached
+over SPI. Every signal has its own pad. This document gives what is seen at
+the pins and in the registers, and the specification gives the function
+behind them.
+
+Pins
+----
+
+Budgets are measured at the pins against the named clock at its own pin.
+Setup is checked at the slow corner and hold at the slow and fast corners. Every output drives a 10 pF board load, and every
+input is driven as by a strong buffer (``sg13g2_buf_8``). In the netlist every
+pin is the pad terminal and is declared ``inout``, and the direction below is
+the pad's function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Pad cell
+     - Clock
+     - Timing budget
+     - Use
+   * - ``clk``
+     - input
+     - ``sg13g2_IOPadIn``
+     -
+     - 103 MHz (9.708 ns), 25 MHz in scan shift and capture
+     - core clock
+   * - ``rst_n``
+     - input
+     - ``sg13g2_IOPadIn``
+     - none
+     - asynchronous, minimum length in the specification
+     - chip reset, active low
+   * - ``test_mode``
+     - input
+     - ``sg13g2_IOPadIn``
+     - none
+     - static
+     - test mode, low in normal use
+   * - ``scan_en``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``clk``
+     - 0 to 10 ns in scan shift, otherwise static
+     - scan enable, low in normal use
+   * - ``in_clk``
+     - input
+     - ``sg13g2_IOPadIn``
+     -
+     - up to 100 MHz (10 ns), asynchronous to ``clk``
+     - input port clock
+   * - ``in_data[7:0]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``in_clk``
+     - input delay 1.0 to 4.0 ns. ``in_data[3:0]`` are the scan inputs in
+       shift (0 to 10 ns on ``clk``)
+     - packet byte
+   * - ``in_sop``, ``in_valid``, ``in_stream[2:0]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``in_clk``
+     - input delay 1.0 to 4.0 ns
+     - first byte of a packet, byte valid, stream number
+   * - ``out_req``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``out_clk``
+     - input delay 0 to 8.0 ns, sampled at the next ``out_clk`` rise
+     - frame request
+   * - ``out_clk``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``clk`` / 2
+     - 51.5 MHz (19.416 ns)
+     - forwarded clock
+   * - ``out_data[15:0]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``out_clk``
+     - output delay 8.5 ns, and no change before 1.0 ns after the ``out_clk``
+       rise. ``out_data[3:0]`` are the scan outputs in shift
+     - frame word
+   * - ``out_sof``, ``out_valid``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``out_clk``
+     - as ``out_data``
+     - first word of a frame, word valid
+   * - ``spi_sclk``
+     - input
+     - ``sg13g2_IOPadIn``
+     -
+     - up to 20 MHz (50 ns), asynchronous to ``clk``
+     - SPI clock
+   * - ``spi_cs_n``, ``spi_mosi``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``spi_sclk``
+     - input delay 0 to 20 ns after the falling edge, sampled on the rising
+       edge
+     - SPI select and data in
+   * - ``spi_miso``
+     - output
+     - ``sg13g2_IOPadTriOut16mA``
+     - ``spi_sclk``
+     - output delay 20 ns, launched on the rising edge one period before the
+       master samples it
+     - SPI data out, released while ``spi_cs_n`` is high
+
+The other 22 pads are supplies: six core VDD (``sg13g2_IOPadVdd``), six core
+VSS (``sg13g2_IOPadVss``), five I/O VDD (``sg13g2_IOPadIOVdd``) and five I/O
+VSS (``sg13g2_IOPadIOVss``). The pad order is in the specification, section
+"Floorplan".
+
+SPI transfers
+-------------
+
+A transfer starts with ``spi_cs_n`` falling, at least half an ``spi_sclk``
+period before the first rising edge. Both sides sample on rising edges, and the
+master changes ``spi_mosi`` on falling edges (mode 0, most significant bit
+first). The first bit is 1 for a read and 0 for a write, and the next seven
+are the register address. A write then carries 32 data bits and takes 40
+edges. A read has eight turnaround bits and then the slave returns 32 data bits
+on ``spi_miso``, 48 edges in all. The master ignores ``spi_miso`` before the
+first data bit, and the slave ignores ``spi_mosi`` after the address of a read.
+
+As an example, we write 0x00000303 to STREAM_CTRL (address 0x02), which enables
+streams 0 and 1 with null-packet deletion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rising edges
+     - ``spi_mosi``
+     - Meaning
+   * - 1
+     - 0
+     - write
+   * - 2 to 8
+     - 0000010
+     - address 0x02
+   * - 9 to 16
+     - 00000000
+     - data bits 31:24
+   * - 17 to 24
+     - 00000000
+     - data bits 23:16
+   * - 25 to 32
+     - 00000011
+     - data bits 15:8
+   * - 33 to 40
+     - 00000011
+     - data bits 7:0
+
+Edge 40 loads the write into a holding register, and ``spi_cs_n`` may rise
+half a period later. A transfer that ends before edge 40 writes nothing. The
+core takes the write within about 30 ns, well before the next transfer can
+deliver another.
+
+A read of ID (address 0x00) returns 0xBB3D0001. The slave launches each data
+bit on the rising edge before the one at which the master samples it, so data
+bit 31 appears after edge 16 and is sampled at edge 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rising edges
+     - ``spi_mosi``
+     - ``spi_miso`` sampled
+     - Meaning
+   * - 1
+     - 1
+     -
+     - read
+   * - 2 to 8
+     - 0000000
+     -
+     - address 0x00
+   * - 9 to 16
+     - ignored
+     -
+     - turnaround, the core reads the register
+   * - 17 to 24
+     - ignored
+     - 10111011
+     - data bits 31:24 (0xBB)
+   * - 25 to 32
+     - ignored
+     - 00111101
+     - data bits 23:16 (0x3D)
+   * - 33 to 40
+     - ignored
+     - 00000000
+     - data bits 15:8
+   * - 41 to 48
+     - ignored
+     - 00000001
+     - data bits 7:0
+
+After a chip reset the slave arms only once the core has seen ``spi_cs_n``
+high, so the master keeps ``spi_cs_n`` high for at least 40 ns after ``rst_n``
+rises. A transfer already under way when the reset ends is ignored to its end.
+
+Output frames
+-------------
+
+The modulator raises ``out_req`` after an ``out_clk`` rise, and the chip samples
+it at the next rise. A request registered at rise ``k`` gets its first header
+word launched at rise ``k + 6`` (``k + 7`` with fewer than eight lanes), and
+the modulator captures that word at rise ``k + 7``. The frame's 3,637 words
+follow at one word a rise, with ``out_valid`` high throughout and ``out_sof``
+with the first word only. Between frames ``out_valid``, ``out_sof`` and
+``out_data`` are low.
+
+For example, with eight lanes and ``out_req`` held high from before rise 100:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``out_clk`` rise
+     - Event
+   * - 100
+     - ``out_req`` sampled high, a request is registered and its pick starts
+   * - 101
+     - ``out_req`` sampled high again, a second request is registered and waits
+   * - 106
+     - word 0 (header word 0) launched with ``out_sof`` and ``out_valid`` high
+   * - 107
+     - the modulator captures word 0
+   * - 3,742
+     - word 3,636 launched, the last of the frame
+   * - 3,743
+     - word 0 of the second frame launched, 3,637 rises after the first
+
+A modulator that drives ``out_req`` high for one period gets one frame. While
+a request waits, further samples of ``out_req`` are not registered, so held
+high it gets frames back to back.
+
 Registers
 ---------
 
@@ -63,9 +306,10 @@ one field a stream.
    * - 0x07
      - ISCR
      - 21:0
-     - RO
+     - RW
      - 0
-     - current ISCR
+     - current ISCR; a write loads the counter, which then counts on from
+       the written value (used to align the time base with the system)
    * - 0x08 + s
      - STREAM_CFG[s]
      - 21:0 DELAY, 28:22 BOUND
@@ -92,3 +336,56 @@ one field a stream.
      - RO
      - 0
      - the latest pick
+
+The register clarifications below are binding too. A write of 0 to a W1C bit
+leaves it unchanged, and so does a write of 0 to ``BIST.START``, which reads
+as 0. ``BIST.BUSY`` is 1 from an accepted start until the run ends, and
+``DONE``, ``PASS`` and ``FAIL`` hold the result of the last run until the next
+accepted start. ``PASS`` is 1 when a run ended with ``FAIL`` all zero. Only
+the chip reset returns the registers to their reset values. The BIST flush
+empties the rings, so ``STREAM_LEVEL`` reads zero after a run, while the
+counters and ``STATUS`` keep their values. ``ISCR`` runs from the chip reset
+and through BIST. All bits of one register read are taken in the same core
+cycle.
+
+Colliding requests
+------------------
+
+Where two requests meet on one register, memory or port, the outcome is fixed
+as below, or the order is free and either outcome is correct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - SPI write of 1 to a ``STATUS`` bit in the cycle a datapath event sets it
+     - the event wins and the bit stays set
+   * - ``out_req`` sampled high while a frame is being sent
+     - the request is registered and waits, and its frame follows the current
+       one back to back
+   * - ``out_req`` sampled high while a request already waits
+     - not registered. The next request can be registered once the waiting
+       one is taken by its pick
+   * - two requests in a row (``out_req`` high for two samples)
+     - the first starts a pick, the second waits for the next frame
+   * - a packet write and a frame builder read of the same packet macro in one
+       cycle
+     - the read goes first and the write waits one cycle in the adapter
+   * - ``BIST.START`` while ``CTRL.IN_RESET`` is 0, or while a frame is sent or
+       waiting
+     - refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes
+   * - ``BIST.START`` while BIST runs
+     - refused, ``STATUS.BIST_REFUSED`` is set and the run goes on
+   * - SPI write of ``CTRL.IN_RESET`` = 1 during a packet
+     - the partial packet is discarded without a count or a status bit, and
+       packets already stored are kept
+   * - packet bytes while the input-port reset is asserted
+     - ignored. After the release, bytes count from the next ``in_sop``
+   * - register read in the cycle its counter or level changes
+     - the value before or after the change, either is correct
+   * - ``STREAM_CFG`` written while a pick is in flight
+     - the pick's snapshot holds the old or the new value, either is correct,
+       and the new value takes effect at the next snapshot at the latest
+   * - ``out_req`` while BIST runs
+     - ignored, and the modulator must request again after the run

@@ -13,9 +13,9 @@ frame of 3,637 sixteen-bit words leaves every 3,637 ``out_clk`` cycles when the
 modulator requests back to back.
 
 The standards cited are ETSI EN 302 307-1 (DVB-S2), clause 5.1 "Mode
-adaptation" with its sub-clauses on the input stream synchronizer (5.1.5),
-null-packet deletion (5.1.6), the CRC-8 encoder (5.1.4), the base-band header
-(5.1.6 in the 2014 edition numbering, "Base-Band Header insertion"), and clause
+adaptation" with its sub-clauses on the input stream synchronizer (5.1.2 and
+annex D.2), null-packet deletion (5.1.3 and annex D.3), the CRC-8 encoder
+(5.1.4) and the base-band header (5.1.6, "Base-Band Header insertion"), and clause
 5.2 "Stream adaptation" (padding 5.2.1 and base-band scrambling 5.2.2), and
 ETSI EN 302 307-2 (DVB-S2X), clause 5.1 for the extended roll-off field. Where
 this specification fixes a choice that the standard leaves to the implementer,
@@ -155,7 +155,7 @@ word:
 2. A null packet (PID 0x1FFF, bits 52:40 of the first word) of a stream with
    ``STREAM_CTRL.NPD_EN`` set is deleted and the stream's DNP counter
    increments, unless the counter is already 255. At 255 the null packet is
-   kept as a useful packet, as EN 302 307-1 5.1.6 requires.
+   kept as a useful packet, as EN 302 307-1 annex D.3 requires.
 3. A packet that finds its data ring at 42 slots or its metadata ring at 64
    entries is dropped whole, ``STREAM_STAT.DROP_COUNT`` increments (saturating)
    and ``STATUS.DROP[s]`` is set.
@@ -176,7 +176,7 @@ macro ``s``.
 User packet on air
 ------------------
 
-Each UP is 192 bytes, in this order (EN 302 307-1 5.1.5 and 5.1.6, with ISSY
+Each UP is 192 bytes, in this order (EN 302 307-1 annex D.2 and D.3, with ISSY
 and DNP appended to the packet):
 
 .. list-table::
@@ -222,7 +222,7 @@ that meets a read of the same macro waits one cycle in the adapter.
 Receiver-buffer model
 ---------------------
 
-The ISCR counter counts ``clk`` / 4 and runs from reset. Every time comparison
+The ISCR counter counts ``clk`` / 4 and runs from reset, and a write of the ISCR register loads it. Every time comparison
 is a signed 22-bit difference, valid while the two times lie within 2^21 ticks
 (81.4 ms). The programmed delay plus the longest wait of a packet in the chip
 must stay below that.
@@ -282,8 +282,9 @@ Each lane evaluates one stream (two in turn with fewer than eight lanes):
      - the smaller of slack and ring slack (signed)
 
 A stream is feasible when it is enabled, has data, its occupancy is ok, it is
-not late, and every other stream can wait. A padding-only frame is feasible
-when every stream can wait. The pick takes, in this order:
+not late, and every other enabled stream can wait. A padding-only frame is
+feasible when every enabled stream can wait. A disabled stream never blocks a
+pick, even with packets still stored. The pick takes, in this order:
 
 1. among enabled urgent streams, the smallest key;
 2. among feasible streams, the smallest key;
@@ -510,3 +511,240 @@ signal "in cycle n" is valid between edge n and edge n + 1.
        ``bist_wbit`` in every bit; a read's word is compared with ``bist_ebit``
        in the buffer or meta, and a mismatch gives a one-cycle fail bit for that
        macro within 5 cycles
+
+Floorplan
+---------
+
+The chip is one flat block inside its 64-pad ring. The east side holds the most
+pads, so it sets the die height: 24 pads of 80 um and two 180 um corner cells
+make 2,280 um, and the seal ring brings the die to about 2.4 mm. The core width
+is set by a row of four 1024x64 macros (784.48 um each) with three 40 um
+channels, which is 3,258 um. We add about 120 um at each end, at the west for
+the clock entry and the input pad connections and at the east for the output
+routing, so the core is about 3.5 mm wide. With the pad ring and the seal ring
+the die is about 4.05 x 2.4 mm.
+
+The core height follows from the 52% starting utilization, counted as standard
+cells and macros over the core area. The ten macros cover 2.30 mm2 (eight of
+784.48 x 336.46 um and two of 702.83 x 136.97 um). With about 0.79 mm2 of
+standard cells (an estimate, about 25 um2 a cell for 31,000 cells) the core
+needs 3.09 / 0.52 = 5.95 mm2, which is about 1.7 mm at 3.5 mm wide. The final
+height is taken from the scan-inserted netlist before the clock tree and
+repair. The two macro rows take 673 um of it and leave a band of about 1.03 mm
+between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Orientation
+   * - north edge of the core
+     - packet macros of streams 0 to 3, flush with the core edge
+     - R0, pins facing south
+   * - south edge of the core
+     - packet macros of streams 4 to 7, flush with the core edge
+     - MX, pins facing north
+   * - middle of the band
+     - the two metadata macros back to back
+     - upper MX with pins facing north, lower R0 with pins facing south
+   * - along each row's pin edge
+     - read capture registers and combine stages
+     -
+   * - band around the metadata macros
+     - receiver models, lanes and pick, with the SPI slave and register file
+       below the north channel
+     -
+   * - west margin and west end of the band
+     - clock entry from the southwest pad, input port, FIFO, adapter
+     -
+   * - east end of the band and east margin
+     - frame builder and output port, beside the east pads
+     -
+
+Macros keep at least 40 um apart. The channel of the north row that lies under
+the SPI and test pads lets those signals reach the band. The macros block
+Metal1 to Metal4, so signals cross them on Metal5 only. Signals route on Metal1
+to Metal5, and TopMetal1 and TopMetal2 carry only the power grid.
+
+Each macro's read data is captured by a register close to its pins (see
+"Timing budgets"). The captured words travel east on two 64-bit buses, one for
+each row, built as an AND-OR chain with a register every two macros, and the
+two buses meet in the frame builder. We never route the eight read outputs as
+512 free wires across the core.
+
+The pad order is fixed by the board and must not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads in order (west to east, or north to south)
+     - Count
+   * - west
+     - core VDD, core VSS, ``in_stream[2:0]``, ``in_sop``, ``in_valid``,
+       ``in_clk``, ``in_data[7:0]``, I/O VDD, I/O VSS
+     - 18
+   * - east
+     - I/O VDD, I/O VSS, ``out_req``, ``out_sof``, ``out_valid``,
+       ``out_data[15:8]``, ``out_clk``, ``out_data[7:0]``, I/O VDD, I/O VSS
+     - 24
+   * - north
+     - core VDD, core VSS, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``, I/O VDD, I/O VSS, ``test_mode``, ``scan_en``, core VDD,
+       core VSS
+     - 12
+   * - south
+     - ``clk`` (southwest corner), ``rst_n``, core VDD, core VSS, I/O VDD,
+       I/O VSS, core VDD, core VSS, core VDD, core VSS
+     - 10
+
+Clock plan
+----------
+
+``clk`` enters at the southwest pad, far from most of the macros. Its tree
+starts with a trunk to the middle of the band and branches from there to the
+core, the ten macros and the output port. Insertion delay is at most 3.5 ns,
+measured from the pad, and skew is at most 0.6 ns over every sink, macro clock
+pins included. Both limits come from the output port, where the forwarded clock
+and its data leave from the same tree. The macro clock pins may be scheduled up
+to 0.3 ns ahead of the register tree, inside the 0.6 ns, because the macros'
+input hold is about 1 ns at the slow corner (an estimate from the SRAM model).
+The rest of that hold is fixed with buffers next to the macro pins.
+
+``out_clk`` is the output of a toggle register on ``clk``. The toggle register
+and the 18 output registers (``out_data``, ``out_sof``, ``out_valid``) sit
+beside the east pads under one parent buffer, which drives three leaves at a
+fanout of 8 for the 19 clock pins. The leaf-to-leaf skew is counted in the
+output budget.
+
+``in_clk`` drives a small tree for the capture registers at the west pads and
+the write side of the FIFO, about 700 sinks. The capture registers hang on
+the first level of that tree. At a fanout of 8 the deepest leaves arrive about
+1.2 ns after the pad (an estimate), later than input data that may change
+1.0 ns after ``in_clk`` at the pin, which would leave no hold margin at the
+slow corner. ``spi_sclk`` drives the SPI shift logic only.
+
+While ``test_mode`` is high, ``bbmux_clock_mux`` replaces ``in_clk`` and
+``spi_sclk`` with ``clk``, and while ``scan_en`` is high every
+``bbmux_clock_gate`` passes the clock.
+
+Power plan
+----------
+
+A core ring and a mesh on TopMetal1 and TopMetal2 are fed from the six core VDD
+and six core VSS pads at their pinout sites. Metal5 straps run over each macro
+and connect to its Metal4 supply pins. Where two TopMetal2 lines run side by
+side for more than 50 um and one is wider than 5 um, they keep 5 um apart (the
+kit's rule TM2.bR), in the ring and straps too. Decap fills every free site it
+fits, and filler the rest.
+
+The static IR-drop limit is 2% per rail at 1.25 times the full-load power,
+which is all eight streams filling at a 600 Mbps aggregate while frames leave
+back to back. Drop scales with power, so we check 1.6% at the workload's own
+power, with the sustained workload's activity at the slow corner.
+
+BIST would draw about 80 mW of SRAM power with all ten macros at once, against
+about 2 mW in the workload (both estimates from the SRAM model). It therefore
+runs one macro row at a time, about half of that power, and the IR report also
+gives the drop with BIST activity.
+
+Test
+----
+
+The chip has three operating modes. In ``func`` the chip runs normally, in
+``bist`` the memory BIST runs on the functional clocks (see "Memory BIST"),
+and in ``shift`` the scan chains shift with ``test_mode`` and ``scan_en``
+high.
+
+Every register is a scan register. Four chains of equal length run from
+``in_data[i]`` to ``out_data[i]`` (``i`` = 0 to 3) and shift at 25 MHz on
+``clk``. A ``bbmux_scan_out`` mux in front of each of those four output pads
+selects the chain while ``test_mode`` and ``scan_en`` are high. Chains are
+ordered by clock branch, with a lockup latch where a chain changes branch, and
+no chain ends on the first stage of a synchronizer. Scan is stitched by
+location after the first global placement. While ``test_mode`` is high every
+asynchronous reset comes from the ``rst_n`` pad, which is held high during
+shift.
+
+The capture cycle runs with ``test_mode`` high and ``scan_en`` low. All domains
+are then on ``clk``, so the FIFO and SPI crossings become same-edge paths that
+the asynchronous exceptions of ``func`` hide. They are timed in a fourth timing
+mode, ``capture``, at 25 MHz without those exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing mode
+     - ``clk``
+     - ``in_clk``, ``spi_sclk``
+     - Domain crossings
+   * - ``func``
+     - 9.708 ns
+     - own pins, 10 ns and 50 ns
+     - asynchronous
+   * - ``bist``
+     - 9.708 ns
+     - own pins, 10 ns and 50 ns
+     - asynchronous
+   * - ``shift``
+     - 40 ns
+     - replaced by ``clk``
+     - timed as scan paths
+   * - ``capture``
+     - 40 ns
+     - replaced by ``clk``
+     - timed as same-edge paths
+
+Spare-cell groups (NAND2, NOR2, inverter, MUX2, scan flip-flop and tie cells,
+about 116 um2) sit on a staggered grid, 250 um apart along the rows and 215 um
+between grid rows, with every other grid row shifted by 125 um. The farthest
+placeable point then lies at the centre of the circle through three
+neighbouring groups, sqrt(125^2 + 71^2) = 144 um away, inside the 150 um
+target. The 3.6 mm2 of core outside the macros holds about 66 groups, about 1%
+of the cell area. Each channel between macros also gets a group at its outer
+end. Points inside a macro are not counted, because no cell can be placed there
+and an ECO never needs a spare there.
+
+Timing budgets
+--------------
+
+Every budget is at the slow corner with 5% OCV, 0.3 ns setup uncertainty and
+0.05 ns hold uncertainty, and hold is also checked at the fast corner. The
+kit's slow and fast SRAM models are its typical data scaled by a nearly constant
+factor (about 1.67 at the slow corner), so every figure below that rests on an
+SRAM pin is an estimate.
+
+The SRAM read path binds. Clock to ``A_DOUT`` is 7.35 ns (estimate) of the
+9.708 ns period, which leaves about 2 ns after the 0.3 ns uncertainty for OCV,
+wire and the capture register's setup. ``A_DOUT`` also allows only 0.064 pF of
+load. Each macro's read data is therefore captured by a register within about
+100 um of its pins, with no logic in between.
+
+At the output port, data and ``out_clk`` leave from the same core edge through
+identical pads, and the modulator captures each word on the next ``out_clk``
+rise. The budget is the ``out_clk`` period less the 8.5 ns output delay, about
+10.9 ns. The data path is padded so that data changes at least 1.0 ns after
+``out_clk`` at the pins at every corner (a minimum output delay of -1.0 ns),
+and setup keeps about 9.9 ns.
+
+At the input port, data may change from 1.0 ns to 4.0 ns after ``in_clk`` at
+its pin. Setup has the rest of the 10 ns period. For hold, the data's earliest
+change plus about 0.13 ns of pad must come after the clock reaches the capture
+registers, which is why they sit on the first level of the ``in_clk`` tree.
+
+``out_req`` arrives up to 8.0 ns after the ``out_clk`` rise at the pin, and that
+rise is itself about 4 to 5 ns after its core edge (an estimate), so
+``out_req`` can arrive later than the next core edge. It is sampled only on the
+core edge where ``out_clk`` next rises, and it is constrained as a multicycle
+path of 2 for setup and 1 for hold on ``clk``. The exception holds because the
+capture register's enable is high only in cycles that end at an ``out_clk``
+rise, and the testbench asserts that enable.
+
+The SPI master changes ``spi_mosi`` and ``spi_cs_n`` on the falling edge of
+``spi_sclk``, and they arrive up to 20 ns later. The slave samples them on the
+rising edge, so at 20 MHz about 5 ns remain for the pad and setup, helped by
+the ``spi_sclk`` pad and tree delay. The 16 mA pad alone takes about 4.3 ns
+into 10 pF (an estimate from the pad model), so ``spi_miso`` is launched on the
+rising edge, a full period before the master samples it, and has 30 ns for the
+clock path, the register and the pad against the 20 ns output delay.

@@ -102,6 +102,8 @@ module bbmux_core #(
 
     // adapter to rings
     logic [21:0]  iscr;
+    logic         iscr_load;
+    logic [21:0]  iscr_load_value;
     logic [47:0]  buf_count;
     logic [7:0]   meta_full;
     logic         wr_valid;
@@ -164,6 +166,12 @@ module bbmux_core #(
     logic        bist_ebit;
     logic [7:0]  bist_fail_buf;
     logic [1:0]  bist_fail_meta;
+    logic        bist_meta_we;
+    logic        bist_meta_re;
+
+    // the metadata macros hold 256 words, so BIST skips them above that
+    assign bist_meta_we = bist_we & (bist_addr[9:8] == 2'b00);
+    assign bist_meta_re = bist_re & (bist_addr[9:8] == 2'b00);
 
     bbmux_buffer u_buffer (
         .clk           (clk),
@@ -245,8 +253,8 @@ module bbmux_core #(
         .oldest_valid   (oldest_valid),
         .bist_active    (bist_active),
         .bist_row       (bist_row),
-        .bist_we        (bist_we),
-        .bist_re        (bist_re),
+        .bist_we        (bist_meta_we),
+        .bist_re        (bist_meta_re),
         .bist_addr      (bist_addr[7:0]),
         .bist_wbit      (bist_wbit),
         .bist_ebit      (bist_ebit),
@@ -260,6 +268,8 @@ module bbmux_core #(
         .flush        (bist_busy),
         .test_en      (scan_en),
         .cfg_delay    (cfg_delay),
+        .iscr_load    (iscr_load),
+        .iscr_load_value (iscr_load_value),
         .oldest_iscr  (oldest_iscr),
         .oldest_valid (oldest_valid),
         .model_occ    (model_occ),
@@ -450,6 +460,8 @@ module bbmux_core #(
         .bist_pass      (bist_pass),
         .bist_fail      (bist_fail),
         .iscr           (iscr),
+        .iscr_load      (iscr_load),
+        .iscr_load_value(iscr_load_value),
         .in_error       (in_error),
         .drop_valid     (drop_valid),
         .drop_stream    (drop_stream),

@@ -1,0 +1,192 @@
+BBMUX design review
+===================
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it and recomputing its budgets. Every fault that
+could be shown with a failing case is listed below with its severity, the fix
+now in the BBMUX specification, and the test or run that covers it. Cases R1 to
+R14 come from the review of the plan, and S1 to S4 from the review of the later
+changes to the scheduler, the test modes and BIST. Tests are runs of the
+testbench ``bbmux_tb`` selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A request that arrived during a frame took its model snapshot at once.
+       Taken at word 100, its frame left 3,537 words (68.7 us) later, so a
+       stream whose receiver held 100 us of packets passed the check and ran
+       empty in the middle of the frame. Starting the pick after the last word
+       instead gave 3,641 ``out_clk`` cycles between frames, not 3,637.
+     - serious
+     - The waiting request's pick starts 12 core cycles (14 with fewer than
+       eight lanes) before the edge after the current frame's last word, and
+       the snapshot is projected to the end of that frame.
+     - ``+test=workload`` asserts an interval of exactly 3,637 cycles, and
+       ``+test=sched`` asserts no underflow with one receiver model near empty.
+   * - R2
+     - The pick never looked at the 42-slot data ring. A 480 Mbps stream brings
+       22.5 packets a frame time, so 45 arrive between two of its frames when
+       another stream gets one. With a 500 Mbps and a 100 Mbps stream, stream 1
+       was held until it had 47.9 packets.
+     - serious
+     - A stream whose ring would pass 41 packets by the end of the next frame
+       goes first (BBMUX specification, "Scheduler", rule 1). A stream may
+       bring at most 41 packets in two frame times while others are enabled,
+       and beyond that a packet is dropped whole, counted and flagged.
+     - ``+test=sched`` within the limit (no drop) and ``+test=overflow``
+       beyond it (counted drops, no other packet damaged).
+   * - R3
+     - With the ISCR on ``clk``, 22 bits wrapped every 40.7 ms and a modulo
+       comparison held only within 20.4 ms. A 2 Mbps stream with a 30 ms delay
+       saw each new packet as 10.7 ms overdue, and a metadata entry could be
+       released while its packet was still in the chip.
+     - serious
+     - The ISCR counts ``clk`` / 4 (wrap 162.9 ms), every comparison is a
+       signed 22-bit difference, and the delay plus the longest wait stays
+       below 2^21 ticks (81.4 ms).
+     - ``+test=wrap`` at the largest allowed delay, with timestamps across
+       the wrap.
+   * - R4
+     - The last bit of a write is sampled at edge 40, and the master may raise
+       ``spi_cs_n`` 25 ns later. The core needs about 30 ns to take the write,
+       so the SPI reset cleared address and data first and the write was lost
+       or wrote zeros.
+     - serious
+     - Edge 40 loads address and data into a holding register that only the
+       chip reset clears, and a toggle hands the write to the core. The slave
+       arms only after the chip reset once ``spi_cs_n`` has been seen high.
+     - ``+test=spi``, a write with ``spi_cs_n`` raised half a period after
+       the last edge and read back, and a chip reset released in mid-transfer.
+   * - R5
+     - Asynchronous resets stayed live in scan shift. Scan data in the ``clk``
+       reset synchronizer cleared the ``clk`` domain on about half the shift
+       cycles, the input-port reset bit did the same to the input path, and
+       the idle-high ``spi_cs_n`` held the SPI logic in reset. No chain
+       shifted end to end.
+     - serious
+     - While ``test_mode`` is high, every asynchronous reset comes from the
+       ``rst_n`` pad.
+     - The scan shift simulation script, which holds ``rst_n`` high and passes
+       a pattern through each of the four chains.
+   * - R6
+     - One macro row is 4 x 784.48 + 3 x 40 = 3,258 um, wider than the planned
+       3,250 um core before the west and east regions got any room.
+     - serious
+     - The core is about 3.5 x 1.7 mm with about 120 um at each end, and the
+       die about 4.05 x 2.4 mm, still at 52% utilization (BBMUX
+       specification, "Floorplan").
+     - The floorplan check in CI (macro positions, orientations, channels, pin
+       sides) and the utilization reported by the trial placement.
+   * - R7
+     - Output data and ``out_clk`` left from one core edge through identical
+       pads into 10 pF. A falling data bit reached its pin 0.19 ns before the
+       ``out_clk`` rise at the slow corner (0.65 ns with OCV) and 0.33 ns
+       before it at the fast corner, so the modulator could capture the next
+       word.
+     - serious
+     - The data path is padded so that data changes at least 1.0 ns after
+       ``out_clk`` at the pins at every corner (minimum output delay of
+       -1.0 ns). Setup keeps about 9.9 ns.
+     - Sign-off timing, output hold in the ``func`` and ``bist`` modes at the
+       slow and fast corners.
+   * - R8
+     - About 700 ``in_clk`` sinks at a fanout of 8 put the deepest leaves about
+       1.2 ns after the pad, against input data at 1.0 ns plus 0.13 ns of pad.
+       Hold slack was +0.07 ns at the slow corner, and -0.31 ns with one
+       clock gate level.
+     - moderate
+     - The capture registers sit on the first level of the ``in_clk`` tree.
+     - Sign-off timing, input hold at the slow and fast corners.
+   * - R9
+     - Channel rows at the core edge were 336 um from any spare group. A
+       210 um square grid kept only 1.5 um of margin at 1.27% of cell area,
+       and leaving out macro interiors had no reason given.
+     - moderate
+     - A staggered grid of about 250 x 215 um (about 66 groups, 1%), a group
+       at the outer end of each channel, and macro interiors left out because
+       no cell can be placed there.
+     - The spare-cell coverage script on the final layout, which must also
+       fail on a layout with one group removed.
+   * - R10
+     - The lane count was to be set from the synthesized cell count, but the
+       target counts placed cells. Placement adds 2,000 to 4,000 (tree, hold
+       and repair buffers, spares), so eight lanes might place 33,000 to
+       35,000.
+     - moderate
+     - Cells are counted after the first synthesis and after the trial
+       placement, and ``LANES`` is set so that the placed count comes nearest
+       31,000.
+     - The trial run's record in runs/ with both counts.
+   * - R11
+     - March C- on all ten macros at once draws about 80 mW of SRAM power,
+       against about 2 mW in the workload, and the IR check did not cover it.
+     - moderate
+     - BIST runs one macro row at a time, and the IR report also gives the
+       drop with BIST activity.
+     - The IR report with BIST activity.
+   * - R12
+     - A BIST start at word 1,000 of a frame filled the rest of the frame with
+       March data, overflowed the input FIFO and left the ring pointers
+       counting packets that March C- had overwritten.
+     - moderate
+     - A start is accepted only while ``CTRL.IN_RESET`` is 1 and no frame is
+       sent or waiting. The datapath is flushed during BIST, ``out_req`` is
+       ignored, and a refused start sets ``STATUS.BIST_REFUSED``.
+     - ``+test=bist``, a start refused during traffic, then a run followed by
+       normal traffic.
+   * - R13
+     - The output port has 19 clock pins (the ``out_clk`` toggle register and
+       18 output registers), too many for one leaf at a fanout of 8.
+     - minor
+     - One parent buffer at the east pads drives three leaves, and the
+       leaf-to-leaf skew is counted in the output budget.
+     - Sign-off port skew. No testbench run covers it.
+   * - R14
+     - The point at which the latency was counted was not stated. Words leave
+       only on ``out_clk`` rises, so 13 core cycles of pick with fewer than
+       eight lanes show at the pins as 7 ``out_clk`` periods.
+     - minor
+     - The latency is stated at both points, 12 or 14 core edges from capture
+       to launch and 6 or 7 ``out_clk`` rises at the pins (BBMUX
+       specification, "Frame builder and output port").
+     - ``+test=sched`` asserts it at the pins.
+   * - S1
+     - With no feasible stream, the pick sent a stream's data and overflowed
+       that receiver's buffer, although a padding-only frame would have kept
+       every model within bounds.
+     - serious
+     - A padding-only frame is a candidate and is taken when it is feasible
+       (BBMUX specification, "Scheduler", rule 3).
+     - ``+test=sched``
+   * - S2
+     - When several rings filled together while one stream kept winning the
+       earliest-deadline pick, the others reached the one-frame overflow rule
+       together, and only one could be served in that frame. The rest lost
+       packets.
+     - serious
+     - The pick key also holds each ring's slack, the frames left until it
+       passes 41 packets, so filling rings are served in turn before any of
+       them becomes urgent (BBMUX specification, "Scheduler").
+     - ``+test=sched``
+   * - S3
+     - The scan capture cycle was timed in no mode. With ``test_mode`` high and
+       ``scan_en`` low every domain runs on ``clk``, so the FIFO and SPI
+       crossings become same-edge paths.
+     - moderate
+     - A fourth timing mode, ``capture``, at 25 MHz without the asynchronous
+       exceptions (BBMUX specification, "Test").
+     - Sign-off timing in the ``capture`` mode.
+   * - S4
+     - The input-port reset could be released during BIST, so packets entered
+       while the buffer was being flushed.
+     - moderate
+     - The input-port reset is ``CTRL.IN_RESET`` or BIST busy, combined in
+       hardware in ``bbmux_core``.
+     - ``+test=bist``
