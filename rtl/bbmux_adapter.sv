@@ -70,6 +70,41 @@ module bbmux_adapter (
         crc_half = value;
     endfunction
 
+    // The CRC is linear, so each result bit is the parity of a fixed set of
+    // data and state bits. Written as masks, it becomes a balanced XOR tree
+    // instead of the 64-deep chain that the bit loop gave in synthesis.
+    function automatic logic [63:0] word_data_mask(input int bit_index);
+        logic [7:0] value;
+        for (int i = 0; i < 64; i++) begin
+            value = crc_word(8'h00, 64'd1 << i);
+            word_data_mask[i] = value[bit_index];
+        end
+    endfunction
+
+    function automatic logic [7:0] word_state_mask(input int bit_index);
+        logic [7:0] value;
+        for (int i = 0; i < 8; i++) begin
+            value = crc_word(8'd1 << i, 64'd0);
+            word_state_mask[i] = value[bit_index];
+        end
+    endfunction
+
+    function automatic logic [31:0] half_data_mask(input int bit_index);
+        logic [7:0] value;
+        for (int i = 0; i < 32; i++) begin
+            value = crc_half(8'h00, 32'd1 << i);
+            half_data_mask[i] = value[bit_index];
+        end
+    endfunction
+
+    function automatic logic [7:0] half_state_mask(input int bit_index);
+        logic [7:0] value;
+        for (int i = 0; i < 8; i++) begin
+            value = crc_half(8'd1 << i, 32'd0);
+            half_state_mask[i] = value[bit_index];
+        end
+    endfunction
+
     // input register
     logic        word_valid;
     logic [69:0] word;
@@ -200,9 +235,13 @@ module bbmux_adapter (
 
     // The sync byte is zeroed instead of skipped, since a zero byte leaves a
     // cleared register at zero.
-    assign crc_first   = crc_word(8'h00, {8'h00, word_data[55:0]});
-    assign crc_body    = crc_word(pkt_crc, word_data);
-    assign crc_final   = crc_half(pkt_crc, word_data[63:32]);
+    always_comb begin
+        for (int j = 0; j < 8; j++) begin
+            crc_first[j] = ^({8'h00, word_data[55:0]} & word_data_mask(j));
+            crc_body[j]  = ^(word_data & word_data_mask(j)) ^ ^(pkt_crc & word_state_mask(j));
+            crc_final[j] = ^(word_data[63:32] & half_data_mask(j)) ^ ^(pkt_crc & half_state_mask(j));
+        end
+    end
     assign slot_triple = {1'b0, slot[word_stream]} + {slot[word_stream], 1'b0};
 
     always_comb begin
