@@ -1,0 +1,32 @@
+# Tools of the flow and their options, included by the Makefile
+
+# synthesis: gatesyn, with tools/synth.tcl
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_THREADS := 8
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+
+# layout stages: laypnr, with the scripts in flow/
+PNR           := laypnr
+PNR_OPTIONS   := -exit -no_splash -no_init
+PNR_VERSION   := $(shell $(PNR) -version 2>/dev/null)
+
+# equivalence: eqcheck, with a reference and job written by tools/eqcheck.sh
+EQUIV         := EQCHECK_WALL=3600 EQCHECK_THREADS=4 tools/eqcheck.sh
+EQUIV_SCRIPT  := tools/eqcheck.sh
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# sign-off
+SIGNOFF := signoff
+
+# four-state simulation: poppy, with the kit's cell, pad and SRAM models
+KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SIM_MODELS := -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  -v $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+                  -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+                  -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                  -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  +define+FUNCTIONAL
+XCHECK_SIM     := poppy sim --top bbmux_xcheck_tb --seed 1 --timescale 1ns/1ps $(KIT_SIM_MODELS)
