@@ -1,24 +1,24 @@
 // BBMUX chip: pad ring around the core
 
 // The pad supply pins stay open here, because the pad ring joins them by abutment.
-// Input pins are inout because the pad pin of the kit's cells is inout, so a
-// testbench must drive them from nets.
+// The kit's input pad models declare the pad pin inout, so each input port
+// reaches its pad through a net of its own.
 /* verilator lint_off PINMISSING */
 
 module bbmux_chip (
-    inout  wire         clk,
-    inout  wire         rst_n,
-    inout  wire         in_clk,
-    inout  wire  [7:0]  in_data,
-    inout  wire         in_sop,
-    inout  wire         in_valid,
-    inout  wire  [2:0]  in_stream,
-    inout  wire         out_req,
-    inout  wire         spi_sclk,
-    inout  wire         spi_cs_n,
-    inout  wire         spi_mosi,
-    inout  wire         test_mode,
-    inout  wire         scan_en,
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         in_clk,
+    input  wire  [7:0]  in_data,
+    input  wire         in_sop,
+    input  wire         in_valid,
+    input  wire  [2:0]  in_stream,
+    input  wire         out_req,
+    input  wire         spi_sclk,
+    input  wire         spi_cs_n,
+    input  wire         spi_mosi,
+    input  wire         test_mode,
+    input  wire         scan_en,
     output wire         out_clk,
     output wire         out_sof,
     output wire         out_valid,
@@ -47,114 +47,161 @@ module bbmux_chip (
     logic        core_spi_miso;
     logic        core_spi_miso_oe;
 
+    // pad side of the input pads
+    wire pad_clk;
+    wire pad_rst_n;
+    wire pad_in_clk;
+    wire pad_in_data_0;
+    wire pad_in_data_1;
+    wire pad_in_data_2;
+    wire pad_in_data_3;
+    wire pad_in_data_4;
+    wire pad_in_data_5;
+    wire pad_in_data_6;
+    wire pad_in_data_7;
+    wire pad_in_sop;
+    wire pad_in_valid;
+    wire pad_in_stream_0;
+    wire pad_in_stream_1;
+    wire pad_in_stream_2;
+    wire pad_out_req;
+    wire pad_spi_sclk;
+    wire pad_spi_cs_n;
+    wire pad_spi_mosi;
+    wire pad_test_mode;
+    wire pad_scan_en;
+
+    assign pad_clk = clk;
+    assign pad_rst_n = rst_n;
+    assign pad_in_clk = in_clk;
+    assign pad_in_data_0 = in_data[0];
+    assign pad_in_data_1 = in_data[1];
+    assign pad_in_data_2 = in_data[2];
+    assign pad_in_data_3 = in_data[3];
+    assign pad_in_data_4 = in_data[4];
+    assign pad_in_data_5 = in_data[5];
+    assign pad_in_data_6 = in_data[6];
+    assign pad_in_data_7 = in_data[7];
+    assign pad_in_sop = in_sop;
+    assign pad_in_valid = in_valid;
+    assign pad_in_stream_0 = in_stream[0];
+    assign pad_in_stream_1 = in_stream[1];
+    assign pad_in_stream_2 = in_stream[2];
+    assign pad_out_req = out_req;
+    assign pad_spi_sclk = spi_sclk;
+    assign pad_spi_cs_n = spi_cs_n;
+    assign pad_spi_mosi = spi_mosi;
+    assign pad_test_mode = test_mode;
+    assign pad_scan_en = scan_en;
+
     // input pads
     sg13g2_IOPadIn u_pad_clk (
-        .pad (clk),
+        .pad (pad_clk),
         .p2c (core_clk)
     );
 
     sg13g2_IOPadIn u_pad_rst_n (
-        .pad (rst_n),
+        .pad (pad_rst_n),
         .p2c (core_rst_n)
     );
 
     sg13g2_IOPadIn u_pad_in_clk (
-        .pad (in_clk),
+        .pad (pad_in_clk),
         .p2c (core_in_clk)
     );
 
     sg13g2_IOPadIn u_pad_in_data_0 (
-        .pad (in_data[0]),
+        .pad (pad_in_data_0),
         .p2c (core_in_data[0])
     );
 
     sg13g2_IOPadIn u_pad_in_data_1 (
-        .pad (in_data[1]),
+        .pad (pad_in_data_1),
         .p2c (core_in_data[1])
     );
 
     sg13g2_IOPadIn u_pad_in_data_2 (
-        .pad (in_data[2]),
+        .pad (pad_in_data_2),
         .p2c (core_in_data[2])
     );
 
     sg13g2_IOPadIn u_pad_in_data_3 (
-        .pad (in_data[3]),
+        .pad (pad_in_data_3),
         .p2c (core_in_data[3])
     );
 
     sg13g2_IOPadIn u_pad_in_data_4 (
-        .pad (in_data[4]),
+        .pad (pad_in_data_4),
         .p2c (core_in_data[4])
     );
 
     sg13g2_IOPadIn u_pad_in_data_5 (
-        .pad (in_data[5]),
+        .pad (pad_in_data_5),
         .p2c (core_in_data[5])
     );
 
     sg13g2_IOPadIn u_pad_in_data_6 (
-        .pad (in_data[6]),
+        .pad (pad_in_data_6),
         .p2c (core_in_data[6])
     );
 
     sg13g2_IOPadIn u_pad_in_data_7 (
-        .pad (in_data[7]),
+        .pad (pad_in_data_7),
         .p2c (core_in_data[7])
     );
 
     sg13g2_IOPadIn u_pad_in_sop (
-        .pad (in_sop),
+        .pad (pad_in_sop),
         .p2c (core_in_sop)
     );
 
     sg13g2_IOPadIn u_pad_in_valid (
-        .pad (in_valid),
+        .pad (pad_in_valid),
         .p2c (core_in_valid)
     );
 
     sg13g2_IOPadIn u_pad_in_stream_0 (
-        .pad (in_stream[0]),
+        .pad (pad_in_stream_0),
         .p2c (core_in_stream[0])
     );
 
     sg13g2_IOPadIn u_pad_in_stream_1 (
-        .pad (in_stream[1]),
+        .pad (pad_in_stream_1),
         .p2c (core_in_stream[1])
     );
 
     sg13g2_IOPadIn u_pad_in_stream_2 (
-        .pad (in_stream[2]),
+        .pad (pad_in_stream_2),
         .p2c (core_in_stream[2])
     );
 
     sg13g2_IOPadIn u_pad_out_req (
-        .pad (out_req),
+        .pad (pad_out_req),
         .p2c (core_out_req)
     );
 
     sg13g2_IOPadIn u_pad_spi_sclk (
-        .pad (spi_sclk),
+        .pad (pad_spi_sclk),
         .p2c (core_spi_sclk)
     );
 
     sg13g2_IOPadIn u_pad_spi_cs_n (
-        .pad (spi_cs_n),
+        .pad (pad_spi_cs_n),
         .p2c (core_spi_cs_n)
     );
 
     sg13g2_IOPadIn u_pad_spi_mosi (
-        .pad (spi_mosi),
+        .pad (pad_spi_mosi),
         .p2c (core_spi_mosi)
     );
 
     sg13g2_IOPadIn u_pad_test_mode (
-        .pad (test_mode),
+        .pad (pad_test_mode),
         .p2c (core_test_mode)
     );
 
     sg13g2_IOPadIn u_pad_scan_en (
-        .pad (scan_en),
+        .pad (pad_scan_en),
         .p2c (core_scan_en)
     );
 

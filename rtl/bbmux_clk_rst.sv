@@ -41,9 +41,18 @@ module bbmux_clk_rst (
     logic in_sync_n;
     logic in_core_sync_n;
 
+    logic port_func_n;
+
     // The input-port reset comes from core flops, so it is kept off the
     // synchronizers in test mode to avoid scan data resetting them.
-    assign port_arst_n = test_mode ? rst_n : (rst_n & ~in_port_reset);
+    assign port_func_n = rst_n & ~in_port_reset;
+
+    bbmux_test_mux u_port_arst_mux (
+        .in0 (port_func_n),
+        .in1 (rst_n),
+        .sel (test_mode),
+        .out (port_arst_n)
+    );
 
     bbmux_reset_sync u_core_sync (
         .clk       (clk),
@@ -82,11 +91,39 @@ module bbmux_clk_rst (
         end
     end
 
-    // reset outputs
-    assign rst_core_n     = test_mode ? rst_n : core_sync_n;
-    assign rst_in_n       = test_mode ? rst_n : in_sync_n;
-    assign rst_in_core_n  = test_mode ? rst_n : in_core_sync_n;
-    assign rst_spi_n      = test_mode ? rst_n : (~spi_cs_n & armed);
+    // reset outputs, each selected by a test mux cell
+    logic spi_func_n;
+
+    assign spi_func_n = ~spi_cs_n & armed;
+
+    bbmux_test_mux u_core_rst_mux (
+        .in0 (core_sync_n),
+        .in1 (rst_n),
+        .sel (test_mode),
+        .out (rst_core_n)
+    );
+
+    bbmux_test_mux u_in_rst_mux (
+        .in0 (in_sync_n),
+        .in1 (rst_n),
+        .sel (test_mode),
+        .out (rst_in_n)
+    );
+
+    bbmux_test_mux u_in_core_rst_mux (
+        .in0 (in_core_sync_n),
+        .in1 (rst_n),
+        .sel (test_mode),
+        .out (rst_in_core_n)
+    );
+
+    bbmux_test_mux u_spi_rst_mux (
+        .in0 (spi_func_n),
+        .in1 (rst_n),
+        .sel (test_mode),
+        .out (rst_spi_n)
+    );
+
     assign rst_spi_hold_n = rst_n;
 
 endmodule

@@ -11,10 +11,9 @@ module bbmux_lane (
     input  logic [2:0]  load,
     input  logic [6:0]  chip_count,
     input  logic [6:0]  offset,
-    input  logic [21:0] head_iscr,
+    input  logic [21:0] due,
     input  logic [6:0]  model_occ,
     input  logic [5:0]  arrivals,
-    input  logic [21:0] delay,
     input  logic [6:0]  bound,
     input  logic [21:0] frame_end,
 
@@ -76,7 +75,7 @@ module bbmux_lane (
         occ_sum_0 = {1'b0, model_occ} + {2'b0, delivered_0};
         occ_ok_0  = occ_sum_0 <= {1'b0, bound};
 
-        raw_slack_0 = head_iscr + delay - frame_end;
+        raw_slack_0 = due - frame_end;
 
         ring_demand_0 = {1'b0, chip_count} + {1'b0, arrivals, 1'b0};
         urgent_0      = data_0 & (ring_demand_0 > {1'b0, RING_LIMIT});

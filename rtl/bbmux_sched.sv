@@ -77,11 +77,15 @@ module bbmux_sched #(
     // snapshot
     // A stream with packets but no current head copy gets h = T, so its slack
     // reads DELAY - P until the copy returns.
+    // The due time h + DELAY is formed ahead of the snapshot, so that the
+    // lane's first stage holds a single subtraction.
     logic [175:0] head_or_now;
+    logic [175:0] due_now;
 
     always_comb begin
         for (int s = 0; s < 8; s++) begin
             head_or_now[22*s +: 22] = head_valid[s] ? head_iscr[22*s +: 22] : iscr;
+            due_now[22*s +: 22]     = head_or_now[22*s +: 22] + cfg_delay[22*s +: 22];
         end
     end
 
@@ -89,10 +93,9 @@ module bbmux_sched #(
     logic [21:0]  snap_end;
     logic [7:0]   snap_enable;
     logic [55:0]  snap_count;
-    logic [175:0] snap_head;
+    logic [175:0] snap_due;
     logic [55:0]  snap_occ;
     logic [47:0]  snap_arrivals;
-    logic [175:0] snap_delay;
     logic [55:0]  snap_bound;
 
     bbmux_clock_gate u_gate_snap (
@@ -107,19 +110,17 @@ module bbmux_sched #(
             snap_end      <= '0;
             snap_enable   <= '0;
             snap_count    <= '0;
-            snap_head     <= '0;
+            snap_due      <= '0;
             snap_occ      <= '0;
             snap_arrivals <= '0;
-            snap_delay    <= '0;
             snap_bound    <= '0;
         end else begin
             snap_end      <= iscr + PROJECTION;
             snap_enable   <= cfg_enable;
             snap_count    <= chip_count;
-            snap_head     <= head_or_now;
+            snap_due      <= due_now;
             snap_occ      <= model_occ;
             snap_arrivals <= arrival_count;
-            snap_delay    <= cfg_delay;
             snap_bound    <= cfg_bound;
         end
     end
@@ -174,10 +175,9 @@ module bbmux_sched #(
             .load       (load),
             .chip_count (snap_count[7*stream +: 7]),
             .offset     (offset[7*stream +: 7]),
-            .head_iscr  (snap_head[22*stream +: 22]),
+            .due        (snap_due[22*stream +: 22]),
             .model_occ  (snap_occ[7*stream +: 7]),
             .arrivals   (snap_arrivals[6*stream +: 6]),
-            .delay      (snap_delay[22*stream +: 22]),
             .bound      (snap_bound[7*stream +: 7]),
             .frame_end  (snap_end),
             .has_data   (lane_result[i].has_data),

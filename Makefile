@@ -1,0 +1,112 @@
+# BBMUX build: synthesis, layout stages, equivalence and sign-off
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LANES   ?= 8
+TOP     := bbmux_chip
+THREADS ?= 4
+
+export BBMUX_BUILD   := build/bbmux
+export BBMUX_NETLIST := $(BBMUX_BUILD)/synth/$(TOP).v
+export BBMUX_SDC     := constraints/bbmux_func.sdc
+export BBMUX_THREADS := $(THREADS)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(sort $(wildcard constraints/*.sdc))
+FLOW_CONFIG := $(wildcard flow/config.tcl)
+
+SYNTH_DIR := $(BBMUX_BUILD)/synth
+
+.PHONY: all synth floorplan place equiv bench early check-floorplan xcheck test signoff clean
+
+all: place
+
+# A stage runs again only when the content of its inputs or its settings changes. The hash of
+# both is kept beside the stage's output and compared before the run.
+#   $(call stage,NAME,INPUT FILES,SETTINGS,OUTPUT FILE,COMMAND)
+define stage
+	@mkdir -p $(BBMUX_BUILD)/$(1)
+	@hash=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(BBMUX_BUILD)/$(1)/inputs.sha256 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged, $(4) kept"; \
+	else \
+		echo "$(1): running, log in $(BBMUX_BUILD)/$(1)/$(1).log"; \
+		rm -f $(BBMUX_BUILD)/$(1)/inputs.sha256; \
+		if ! $(5) > $(BBMUX_BUILD)/$(1)/$(1).log 2>&1; then \
+			tail -n 30 $(BBMUX_BUILD)/$(1)/$(1).log; \
+			echo "$(1): failed"; \
+			exit 1; \
+		fi; \
+		echo "$$hash" > $(BBMUX_BUILD)/$(1)/inputs.sha256; \
+	fi
+endef
+
+# synthesis
+synth:
+	$(call stage,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT) design.json,$(SYNTH_VERSION) LANES=$(LANES) THREADS=$(SYNTH_THREADS),$(BBMUX_NETLIST),\
+		BBMUX_TOP=$(TOP) BBMUX_SYNTH_DIR=$(SYNTH_DIR) BBMUX_LANES=$(LANES) BBMUX_RTL="$(RTL)" BBMUX_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT))
+	@cat $(SYNTH_DIR)/summary.txt
+
+# layout stages, each from the one before
+floorplan: synth
+	$(call stage,floorplan,$(BBMUX_NETLIST) $(SDC) $(FLOW_CONFIG) flow/floorplan.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/floorplan/floorplan.odb,\
+		$(PNR) $(PNR_OPTIONS) flow/floorplan.tcl)
+	$(call stage,scan,$(BBMUX_BUILD)/floorplan/floorplan.odb $(FLOW_CONFIG) flow/scan_swap.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/scan/scan.odb,\
+		$(PNR) $(PNR_OPTIONS) flow/scan_swap.tcl)
+	$(call stage,pdn,$(BBMUX_BUILD)/scan/scan.odb $(SDC) $(FLOW_CONFIG) flow/pdn.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/pdn/pdn.odb,\
+		$(PNR) $(PNR_OPTIONS) flow/pdn.tcl)
+
+place: floorplan
+	$(call stage,place,$(BBMUX_BUILD)/pdn/pdn.odb $(SDC) $(FLOW_CONFIG) flow/place.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/place/place.odb,\
+		$(PNR) $(PNR_OPTIONS) flow/place.tcl)
+
+# equivalence of the last netlist of the flow with the RTL
+LAST_LAYOUT := $(lastword $(wildcard $(BBMUX_BUILD)/floorplan/floorplan.odb $(BBMUX_BUILD)/pdn/pdn.odb $(BBMUX_BUILD)/place/place.odb))
+EQ_DIR := $(BBMUX_BUILD)/equiv
+
+equiv: synth
+ifeq ($(LAST_LAYOUT),)
+	$(call stage,equiv,$(BBMUX_NETLIST) $(RTL) $(EQUIV_SCRIPT),$(EQUIV_VERSION),$(EQ_DIR)/report.json,\
+		BBMUX_TOP=$(TOP) BBMUX_RTL="$(RTL)" $(EQUIV) $(BBMUX_NETLIST) $(SYNTH_DIR) $(EQ_DIR))
+else
+	@mkdir -p $(EQ_DIR)
+	BBMUX_LAYOUT=$(LAST_LAYOUT) BBMUX_LAYOUT_NETLIST=$(EQ_DIR)/layout.v $(PNR) $(PNR_OPTIONS) tools/layout_netlist.tcl > $(EQ_DIR)/layout_netlist.log 2>&1
+	$(call stage,equiv,$(EQ_DIR)/layout.v $(RTL) $(EQUIV_SCRIPT),$(EQUIV_VERSION),$(EQ_DIR)/report.json,\
+		BBMUX_TOP=$(TOP) BBMUX_RTL="$(RTL)" $(EQUIV) $(EQ_DIR)/layout.v $(SYNTH_DIR) $(EQ_DIR))
+endif
+
+# sign-off runs
+bench:
+	$(SIGNOFF) run signoff/bbmux.toml --only lock,design,bench --out build/signoff-ci
+
+early: place
+	$(SIGNOFF) run signoff/bbmux.toml --early $(BBMUX_BUILD)/place/place.def --out build/signoff-early
+
+# the placed design against the floorplan and scan targets, and the same check on a layout
+# with one macro mirrored, which must fail
+check-floorplan: place
+	$(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl
+	@mkdir -p $(BBMUX_BUILD)/check
+	tclsh tests/cases/flipped_macro.tcl $(BBMUX_BUILD)/place/place.def $(BBMUX_BUILD)/check/flipped_macro.def
+	@if BBMUX_CHECK_LAYOUT=$(BBMUX_BUILD)/check/flipped_macro.def $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(BBMUX_BUILD)/check/flipped_macro.log 2>&1; then \
+		echo "check-floorplan: the mirrored macro was not caught"; exit 1; \
+	else \
+		grep FAIL $(BBMUX_BUILD)/check/flipped_macro.log; echo "check-floorplan: the mirrored macro was caught, as it must be"; \
+	fi
+
+# four-state run of the RTL: no control output unknown after reset
+xcheck:
+	@mkdir -p $(BBMUX_BUILD)/xcheck
+	$(XCHECK_SIM) $(RTL) tests/xcheck/bbmux_xcheck_tb.sv > $(BBMUX_BUILD)/xcheck/xcheck.log 2>&1 || { tail -20 $(BBMUX_BUILD)/xcheck/xcheck.log; exit 1; }
+	@grep "XCHECK PASS" $(BBMUX_BUILD)/xcheck/xcheck.log
+
+test: bench xcheck place equiv early check-floorplan
+
+signoff:
+	$(SIGNOFF) run signoff/bbmux.toml
+
+clean:
+	rm -rf $(BBMUX_BUILD) build/signoff-ci build/signoff-early

@@ -1,0 +1,88 @@
+# BBMUX layout settings, read by every stage
+
+# Kit
+set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set kit_dir $pdk_root/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set pad_lef $kit_dir/sg13g2_io/lef/sg13g2_io.lef
+set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+# The kit ships no abstract of its 70 um bond pad, so we take the one that the
+# open flow's IHP platform keeps beside the same pad cells.
+set bondpad_lef $flow_home/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+set bondpad_master bondpad_70x70
+
+set slow_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach sram $sram_masters {
+    lappend slow_libs $kit_dir/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
+
+# Design and build
+set top bbmux_chip
+set build_dir [expr {[info exists ::env(BBMUX_BUILD)] ? $::env(BBMUX_BUILD) : "build/bbmux"}]
+set netlist [expr {[info exists ::env(BBMUX_NETLIST)] ? $::env(BBMUX_NETLIST) : "$build_dir/synth/bbmux_chip.v"}]
+set sdc_file [expr {[info exists ::env(BBMUX_SDC)] ? $::env(BBMUX_SDC) : "constraints/bbmux_func.sdc"}]
+set threads [expr {[info exists ::env(BBMUX_THREADS)] ? $::env(BBMUX_THREADS) : 4}]
+
+# Floorplan
+set site CoreSite
+set core_utilization 52.0
+set sram_channel 40.0
+set core_end_margin 120.0
+set core_to_pads 60.0
+set seal_ring_space 60.0
+set macro_halo 10.0
+set meta_gap 10.0
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set supply_pad_gap 1.0
+
+# Routing layers and tracks
+set signal_layer_min Metal1
+set signal_layer_max Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Scan
+set scan_chains 4
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+set lockup_master sg13g2_dllrq_1
+
+# Spare cells
+set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1 sg13g2_tiehi sg13g2_tielo}
+set spare_pitch_x 250.0
+set spare_pitch_y 215.0
+set spare_inset 60.0
+set spare_reach 144.0
+set spare_crowding 0.5
+
+# Placement
+set place_density 0.62
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+proc load_stage {stage} {
+    global slow_libs build_dir threads
+    set_thread_count $threads
+    read_db $build_dir/$stage/$stage.odb
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc save_stage {stage} {
+    global build_dir
+    file mkdir $build_dir/$stage
+    write_db $build_dir/$stage/$stage.odb
+    write_def $build_dir/$stage/$stage.def
+}

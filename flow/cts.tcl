@@ -1,0 +1,402 @@
+# BBMUX clock trees and the timing repair behind them
+source [file join [file dirname [info script]] config.tcl]
+
+# Results repeat exactly only at one thread count, so it is fixed here and not taken from the make call.
+set_thread_count 4
+read_db $build_dir/place/place.odb
+
+# Corners and modes
+set fast_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach sram $sram_masters {
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+}
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+
+# The shift mode joins after the tree. With it loaded, clk reaches the in_clk and spi_sclk
+# registers through the test clock muxes and the tree builder would merge the three trees.
+set shift_sdc [file join [file dirname $sdc_file] bbmux_shift.sdc]
+read_sdc -mode func $sdc_file
+define_scene slow -mode func -liberty $slow_libs
+define_scene fast -mode func -liberty $fast_libs
+
+set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pad_of {port} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isPad] && [[$iterm getMTerm] getName] == "pad"} {
+            return $inst
+        }
+    }
+    error "no pad on $port"
+}
+
+proc pad_output {port} {
+    return [[pad_of $port] findITerm p2c]
+}
+
+proc pin_at {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [pin_at $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc pin_names {iterms} {
+    set names {}
+    foreach iterm $iterms {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $names
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Groups of at most `size` pins, taken in order of y and then x
+proc chunks {iterms size} {
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [pin_at $iterm] x y
+        lappend keyed [list $iterm $y $x]
+    }
+    set sorted {}
+    foreach entry [lsort -real -index 1 [lsort -real -index 2 $keyed]] {
+        lappend sorted [lindex $entry 0]
+    }
+    set count [expr {int(ceil([llength $sorted] / double($size)))}]
+    set per [expr {int(ceil([llength $sorted] / double($count)))}]
+    set groups {}
+    for {set i 0} {$i < [llength $sorted]} {incr i $per} {
+        lappend groups [lrange $sorted $i [expr {$i + $per - 1}]]
+    }
+    return $groups
+}
+
+# A buffer in front of the given pins, at their centroid unless a place is given
+proc buffer_pins {cell name iterms {location {}}} {
+    if {$location == {}} {
+        set location [centroid $iterms]
+    }
+    set inst [insert_buffer -buffer_cell $cell -load_pins [pin_names $iterms] \
+        -location $location -buffer_name $name -net_name $name]
+    lappend ::hand_built $inst
+    return $inst
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Spread of the late clock arrival over each clock's registers, latches and SRAM clock pins,
+# with the port registers and the SRAM pins against the mean
+proc report_sinks {groups} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set pins [all_registers -clock $clock -clock_pins]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set arrivals {}
+        foreach pin $pins {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        set sorted [lsort -real $arrivals]
+        set sum 0.0
+        foreach value $arrivals {
+            set sum [expr {$sum + $value}]
+        }
+        set mean [expr {$sum / [llength $arrivals]}]
+        puts [format "cts: %-8s %5d sinks, latency %.3f to %.3f ns, mean %.3f, skew %.3f" $name [llength $arrivals] \
+            [lindex $sorted 0] [lindex $sorted end] $mean [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+        foreach {label pattern} $groups {
+            set values {}
+            foreach pin $pins {
+                if {[string match $pattern [get_full_name $pin]]} {
+                    lappend values [get_property $pin arrival_max_rise]
+                }
+            }
+            if {[llength $values] > 0} {
+                set values [lsort -real $values]
+                puts [format "cts: %-8s %-14s %3d pins, %+.3f to %+.3f ns from the mean" $name $label [llength $values] \
+                    [expr {[lindex $values 0] - $mean}] [expr {[lindex $values end] - $mean}]]
+            }
+        }
+    }
+}
+set sink_groups {
+    SRAM *u_sram.u_macro/*CLK
+    output u_core.u_out_port.out_*
+    capture u_core.u_in_port.cap_*
+}
+
+set hand_built {}
+set leaf_fanout 8
+
+# Slew, load and fanout left from placement
+estimate_parasitics -placement
+repair_design
+
+# Output port
+# The toggle register of out_clk and the output registers share one parent buffer beside the east
+# pads. Registers behind the data clock gate get their leaves below the gate, and the gate moves
+# up to the parent, since a long wire on its weak output costs more than one on its enable.
+set clk_root [[pad_output clk] getNet]
+set port_regs {}
+foreach inst [$block getInsts] {
+    if {[string match {u_core.u_out_port.out_*} [$inst getName]] && [$inst findITerm CLK] != "NULL"} {
+        lappend port_regs [$inst findITerm CLK]
+    }
+}
+set port_center [centroid $port_regs]
+set direct {}
+array set gated {}
+foreach clock_pin $port_regs {
+    set net [$clock_pin getNet]
+    if {$net == $clk_root} {
+        lappend direct $clock_pin
+    } else {
+        lappend gated([$net getName]) $clock_pin
+    }
+}
+set parent_loads $direct
+foreach name [array names gated] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    $gate setLocation [expr {round([lindex $port_center 0] * $dbu)}] [expr {round([lindex $port_center 1] * $dbu)}]
+    lappend parent_loads [$gate findITerm CLK]
+}
+set port_parent [buffer_pins sg13g2_buf_8 clk_out_port $parent_loads $port_center]
+buffer_pins sg13g2_buf_4 clk_out_port_ctl $direct
+foreach name [lsort [array names gated]] {
+    foreach group [chunks $gated($name) $leaf_fanout] {
+        buffer_pins sg13g2_buf_4 clk_out_port_data $group
+    }
+}
+puts "cts: output port, [llength $port_regs] registers under [$port_parent getName]"
+
+# The out_clk pad gets a buffer of its own beside the toggle register. Placement had shared that
+# path with the logic that reads the phase of out_clk, and each shared stage delays the clock at
+# the pin, which the output data then has to wait for.
+set toggle [[lindex $direct [lsearch -glob [pin_names $direct] {u_core.u_out_port.out_clk*}]] getInst]
+set clock_pad_in [[pad_of out_clk] findITerm c2p]
+set forward [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_out_forward]
+set forward_net [odb::dbNet_create $block clk_out_forward]
+[$forward findITerm A] connect [[$toggle findITerm Q] getNet]
+$clock_pad_in disconnect
+$clock_pad_in connect $forward_net
+[$forward findITerm X] connect $forward_net
+$forward setLocation {*}[$toggle getLocation]
+$forward setPlacementStatus PLACED
+global_connect
+
+# in_clk
+# The capture registers hang on the first level below the test clock mux, so that in_clk reaches
+# them before the input data can change.
+set in_mux [[lindex [loads_of [[pad_output in_clk] getNet]] 0] getInst]
+set in_root [output_net $in_mux]
+set capture {}
+set rest {}
+foreach iterm [loads_of $in_root] {
+    set inst [$iterm getInst]
+    set d [$inst findITerm D]
+    set from_pad 0
+    if {$d != "NULL" && [$d getNet] != "NULL"} {
+        foreach source [[$d getNet] getITerms] {
+            if {[$source isOutputSignal] && [[[$source getInst] getMaster] isPad]} {
+                set from_pad 1
+            }
+        }
+    }
+    if {$from_pad} {
+        lappend capture $iterm
+    } else {
+        lappend rest $iterm
+    }
+}
+foreach group [chunks $capture $leaf_fanout] {
+    buffer_pins sg13g2_buf_4 clk_in_capture $group
+}
+set in_tree [output_net [buffer_pins sg13g2_buf_8 clk_in_tree $rest]]
+puts "cts: in_clk, [llength $capture] capture registers on the first level, [llength $rest] pins below [$in_tree getName]"
+
+# clk trunk
+# It runs up the west margin to the middle of the band and east to the metadata SRAMs, with a
+# buffer at most trunk_step apart. The last buffer is the root of the tree.
+set trunk_cell sg13g2_buf_16
+set trunk_step 450.0
+set meta_x1 1e12
+set meta_y1 1e12
+set meta_y2 -1e12
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == [lindex $sram_masters 1]} {
+        set box [$inst getBBox]
+        set meta_x1 [expr {min($meta_x1, [$box xMin] / double($dbu))}]
+        set meta_y1 [expr {min($meta_y1, [$box yMin] / double($dbu))}]
+        set meta_y2 [expr {max($meta_y2, [$box yMax] / double($dbu))}]
+    }
+}
+set core [$block getCoreArea]
+set lane_x [expr {[$core xMin] / double($dbu) + 40.0}]
+set start_y [expr {[$core yMin] / double($dbu) + 5.0}]
+set tap_x [expr {$meta_x1 - $macro_halo - 15.0}]
+set tap_y [expr {($meta_y1 + $meta_y2) / 2.0}]
+set legs [list [list $lane_x $start_y $lane_x $tap_y] [list $lane_x $tap_y $tap_x $tap_y]]
+set points [list [list $lane_x $start_y]]
+foreach leg $legs {
+    lassign $leg x1 y1 x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set steps [expr {int(ceil($length / $trunk_step))}]
+    for {set i 1} {$i <= $steps} {incr i} {
+        lappend points [list [expr {$x1 + ($x2 - $x1) * $i / $steps}] [expr {$y1 + ($y2 - $y1) * $i / $steps}]]
+    }
+}
+foreach point $points {
+    lappend hand_built [insert_buffer -buffer_cell $trunk_cell -net [$clk_root getName] -location $point \
+        -buffer_name clk_trunk -net_name clk_trunk]
+}
+puts [format "cts: clk trunk of %d buffers to (%.0f, %.0f)" [llength $points] $tap_x $tap_y]
+
+# Hand-built parts stay as they are. The tree builder would otherwise balance the capture and
+# output registers against the deep branches and buffer the trunk again.
+set held {}
+foreach inst $hand_built {
+    set_dont_touch [$inst getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial] && $net != $clk_root && $net != $in_tree} {
+            lappend held [$net getName]
+        }
+    }
+}
+lappend held [[[pad_output in_clk] getNet] getName]
+foreach net [lsort -unique $held] {
+    set_dont_touch $net
+}
+set_dont_touch [list [$forward getName] [$forward_net getName]]
+detailed_placement
+
+# Tree
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $leaf_fanout -max_skew 0.2
+report_cts
+detailed_placement
+
+# Constraints again, now with the tree
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_slack {title scenes} {
+    puts "cts: $title"
+    foreach scene $scenes {
+        report_checks -path_delay max -scenes $scene -format slack_only
+        report_checks -path_delay min -scenes $scene -format slack_only
+    }
+    report_tns
+    report_tns -min
+}
+report_slack "after the tree" {slow fast}
+
+# Repair
+# The SRAMs ask about 1 ns of hold at the slow corner, and a small hold margin left nothing at
+# sign-off before, so hold is repaired to 0.1 ns.
+set hold_margin 0.1
+repair_timing -setup -setup_margin 0.05
+
+# Output hold by hand
+# Data must change at least 1 ns after out_clk at the pins, at every corner. Hold repair leaves
+# these ends, where the clock is a register's output, so delay cells go in front of each pad until
+# the margin is met.
+set delay_cell sg13g2_dlygate4sd3_1
+set core [$block getCoreArea]
+set out_pads {}
+foreach port [get_ports {out_data[*] out_sof out_valid}] {
+    lappend out_pads [pad_of [get_name $port]]
+}
+set padded 0
+for {set round 0} {$round < 12} {incr round} {
+    set added 0
+    foreach pad $out_pads {
+        set pin "[$pad getName]/c2p"
+        if {[get_property [get_pins $pin] slack_min] >= $hold_margin} {
+            continue
+        }
+        lassign [pin_at [$pad findITerm c2p]] x y
+        set x [expr {min(max($x, [$core xMin] / double($dbu) + 5.0), [$core xMax] / double($dbu) - 5.0)}]
+        set y [expr {min(max($y, [$core yMin] / double($dbu) + 5.0), [$core yMax] / double($dbu) - 5.0)}]
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list $x $y] \
+            -buffer_name out_hold -net_name out_hold
+        incr added
+    }
+    if {$added == 0} {
+        break
+    }
+    incr padded $added
+    estimate_parasitics -placement
+}
+puts "cts: $padded delay cells in front of [llength $out_pads] output pads"
+
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+report_sinks $sink_groups
+
+# Hold on the scan paths
+# The shift mode comes in only now: with it, clk reaches the in_clk and spi_sclk registers through
+# the test clock muxes, which would merge the trees and mix the arrivals reported above.
+read_sdc -mode shift $shift_sdc
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_slack "after repair" {slow fast shift_slow shift_fast}
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage cts

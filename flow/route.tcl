@@ -1,0 +1,99 @@
+# BBMUX routing: global route, repair on its wires, antennas, decap, detailed route, fill
+source [file join [file dirname [info script]] config.tcl]
+
+# Results repeat exactly only at one thread count, so it is fixed here and not taken from the make call.
+set_thread_count 4
+read_db $build_dir/cts/cts.odb
+
+# Corners and modes
+set fast_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach sram $sram_masters {
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+}
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+set shift_sdc [file join [file dirname $sdc_file] bbmux_shift.sdc]
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc
+define_scene slow -mode func -liberty $slow_libs
+define_scene fast -mode func -liberty $fast_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+set block [ord::get_db_block]
+set hold_margin 0.1
+set diode sg13g2_antennanp
+
+proc report_slack {title} {
+    puts "route: $title"
+    foreach scene {slow fast shift_slow shift_fast} {
+        report_checks -path_delay max -scenes $scene -format slack_only
+        report_checks -path_delay min -scenes $scene -format slack_only
+    }
+    report_tns
+    report_tns -min
+}
+
+# Global route
+# Metal2 and Metal3 carry most pin access, and crowding them slows detailed routing most.
+set_global_routing_layer_adjustment Metal1 0.65
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+file mkdir $build_dir/route
+global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# Repair on the global routes
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "global route after repair"
+
+# Antennas
+repair_antennas $diode -ratio_margin 20
+check_placement
+check_antennas
+
+# Decap in every gap that takes one, ahead of detailed routing, where it stays clean of M1.b
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4}
+global_connect
+
+# Detailed route
+detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
+puts "route: [detailed_route_num_drvs] violations after detailed routing"
+check_antennas
+
+# Filler in what the decap left
+filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+save_stage route
+
+extract_parasitics -ext_model_file $rules_file -for_timing
+report_slack "detailed route, extracted"
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

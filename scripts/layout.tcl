@@ -1,0 +1,51 @@
+# Layout loading and result lines shared by the sign-off scripts
+source [file join [file dirname [info script]] .. flow config.tcl]
+
+# BBMUX_CHECK_LAYOUT names the database or DEF; the final database by default.
+proc load_layout {} {
+    global tech_lef cell_lef pad_lef bondpad_lef sram_masters kit_dir build_dir top threads
+    set_thread_count $threads
+    set layout [expr {[info exists ::env(BBMUX_CHECK_LAYOUT)] ? $::env(BBMUX_CHECK_LAYOUT) : "$build_dir/final/$top.odb"}]
+    if {![file exists $layout]} {
+        puts "FAIL layout: $layout does not exist"
+        exit 1
+    }
+    if {[file extension $layout] == ".odb"} {
+        read_db $layout
+    } else {
+        read_lef $tech_lef
+        read_lef $cell_lef
+        read_lef $pad_lef
+        read_lef $bondpad_lef
+        foreach sram $sram_masters {
+            read_lef $kit_dir/sg13g2_sram/lef/$sram.lef
+        }
+        read_def $layout
+    }
+    return $layout
+}
+
+set misses 0
+
+proc report {ok name text} {
+    global misses
+    if {$ok} {
+        puts "PASS $name: $text"
+    } else {
+        puts "FAIL $name: $text"
+        incr misses
+    }
+}
+
+proc finish_report {script} {
+    global misses
+    if {$misses > 0} {
+        puts "$script: $misses checks missed"
+        exit 1
+    }
+    puts "$script: all checks passed"
+}
+
+proc um {value} {
+    return [format %.2f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
