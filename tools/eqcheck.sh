@@ -34,8 +34,25 @@ gatesyn ref --top "$BBMUX_TOP" --config bbmux_lanes --ignore-assertions --three-
     --findings "$work/in/findings.txt" -o "$work/in/reference.v" $BBMUX_RTL "$synth/lanes.sv" \
     > "$work/reference.log" 2>&1
 
+# The pads are compared at their pins, so a constant on a port stops at its pad. The two test
+# straps therefore pass straight through in both designs, which lets the constants below reach
+# the scan enables and test muxes.
+for design in "$work/in/reference.v" "$work/in/netlist.v"; do
+    python3 - "$design" <<'PY'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+for strap in ("test_mode", "scan_en"):
+    pattern = re.compile(r"sg13g2_IOPadIn\s+\\?u_pad_%s\s*\(\s*\.p2c\(([^)]*)\),\s*\.pad\(%s\)\s*\);" % (strap, strap))
+    text, count = pattern.subn(lambda m: "assign %s = %s;" % (m.group(1).strip(), strap), text)
+    if count != 1:
+        sys.exit("eqcheck.sh: pad of %s not found once in %s" % (strap, path))
+open(path, "w").write(text)
+PY
+done
+
 # The chip has three clocks, so glitches and crossings are left to the timing and crossing checks.
-# scan_en is held low, as in every functional mode.
+# scan_en and test_mode are held low, as in every functional mode.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -49,7 +66,7 @@ coarse_cells: true
 three_state: logic
 clock: ['clk', 'in_clk', 'spi_sclk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
 budget_wall_s: ${EQCHECK_WALL:-3600}
 threads: ${EQCHECK_THREADS:-4}
