@@ -20,7 +20,7 @@ FLOW_CONFIG := $(wildcard flow/config.tcl)
 
 SYNTH_DIR := $(BBMUX_BUILD)/synth
 
-.PHONY: all synth floorplan place equiv bench early check-floorplan xcheck test signoff clean
+.PHONY: all synth floorplan place cts route eco equiv bench early check-floorplan xcheck test signoff clean
 
 all: place
 
@@ -63,8 +63,21 @@ place: floorplan
 	$(call stage,place,$(BBMUX_BUILD)/pdn/pdn.odb $(SDC) $(FLOW_CONFIG) flow/place.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/place/place.odb,\
 		$(PNR) $(PNR_OPTIONS) flow/place.tcl)
 
+cts: place
+	$(call stage,cts,$(BBMUX_BUILD)/place/place.odb $(SDC) $(FLOW_CONFIG) flow/cts.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/cts/cts.odb,\
+		$(PNR) $(PNR_OPTIONS) flow/cts.tcl)
+
+route: cts
+	$(call stage,route,$(BBMUX_BUILD)/cts/cts.odb $(SDC) $(FLOW_CONFIG) flow/route.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/route/route.odb,\
+		$(PNR) $(PNR_OPTIONS) flow/route.tcl)
+
+# the scripted ECO round on the routed database, with sign-off's parasitics when they exist
+eco: route
+	$(call stage,eco,$(BBMUX_BUILD)/route/route.odb $(SDC) $(FLOW_CONFIG) flow/eco.tcl $(wildcard build/signoff/bbmux/parasitics/*.spef),$(PNR_VERSION),$(BBMUX_BUILD)/eco/eco.odb,\
+		$(PNR) $(PNR_OPTIONS) flow/eco.tcl)
+
 # equivalence of the last netlist of the flow with the RTL
-LAST_LAYOUT := $(lastword $(wildcard $(BBMUX_BUILD)/floorplan/floorplan.odb $(BBMUX_BUILD)/pdn/pdn.odb $(BBMUX_BUILD)/place/place.odb))
+LAST_LAYOUT := $(lastword $(wildcard $(BBMUX_BUILD)/floorplan/floorplan.odb $(BBMUX_BUILD)/pdn/pdn.odb $(BBMUX_BUILD)/place/place.odb $(BBMUX_BUILD)/cts/cts.odb $(BBMUX_BUILD)/route/route.odb $(BBMUX_BUILD)/eco/eco.odb))
 EQ_DIR := $(BBMUX_BUILD)/equiv
 
 equiv: synth
@@ -103,7 +116,14 @@ xcheck:
 	$(XCHECK_SIM) $(RTL) tests/xcheck/bbmux_xcheck_tb.sv > $(BBMUX_BUILD)/xcheck/xcheck.log 2>&1 || { tail -20 $(BBMUX_BUILD)/xcheck/xcheck.log; exit 1; }
 	@grep "XCHECK PASS" $(BBMUX_BUILD)/xcheck/xcheck.log
 
-test: bench xcheck place equiv early check-floorplan
+# what CI runs; each step in its own make so that equiv finds the placed database
+test:
+	$(MAKE) bench
+	$(MAKE) xcheck
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
 
 signoff:
 	$(SIGNOFF) run signoff/bbmux.toml

@@ -16,8 +16,6 @@ foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }
 
-# The shift mode joins after the tree. With it loaded, clk reaches the in_clk and spi_sclk
-# registers through the test clock muxes and the tree builder would merge the three trees.
 set shift_sdc [file join [file dirname $sdc_file] bbmux_shift.sdc]
 read_sdc -mode func $sdc_file
 define_scene slow -mode func -liberty $slow_libs
@@ -25,6 +23,12 @@ define_scene fast -mode func -liberty $fast_libs
 
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set_dont_use $dont_use
+
+# Estimates leave out the bond pad on each input's net, which extraction finds at about 1.6 pF
+# (0.9 ns from the board's driver at the slow corner), so it stands in as a port load. The SDC
+# read again after the tree sets no load on inputs, so this one stays.
+set bond_pad_load 1.6
+set_load $bond_pad_load [all_inputs]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
 set db [ord::get_db]
@@ -120,18 +124,20 @@ proc output_net {inst} {
     return NULL
 }
 
-# Spread of the late clock arrival over each clock's registers, latches and SRAM clock pins,
-# with the port registers and the SRAM pins against the mean
+# Late clock arrival at each clock's registers, latches and SRAM clock pins, counted from the
+# clock's pad, with the port registers and the SRAM pins against the mean
 proc report_sinks {groups} {
     foreach clock [all_clocks] {
         set name [get_name $clock]
         set pins [all_registers -clock $clock -clock_pins]
-        if {[llength $pins] == 0} {
+        if {[llength $pins] == 0 || [get_property $clock is_generated]} {
             continue
         }
+        set pad_pin [get_pins "[[pad_of $name] getName]/pad"]
+        set start [get_property $pad_pin arrival_max_rise]
         set arrivals {}
         foreach pin $pins {
-            lappend arrivals [get_property $pin arrival_max_rise]
+            lappend arrivals [expr {[get_property $pin arrival_max_rise] - $start}]
         }
         set sorted [lsort -real $arrivals]
         set sum 0.0
@@ -139,13 +145,13 @@ proc report_sinks {groups} {
             set sum [expr {$sum + $value}]
         }
         set mean [expr {$sum / [llength $arrivals]}]
-        puts [format "cts: %-8s %5d sinks, latency %.3f to %.3f ns, mean %.3f, skew %.3f" $name [llength $arrivals] \
+        puts [format "cts: %-8s %5d sinks, %.3f to %.3f ns from the pad, mean %.3f, skew %.3f" $name [llength $arrivals] \
             [lindex $sorted 0] [lindex $sorted end] $mean [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
         foreach {label pattern} $groups {
             set values {}
             foreach pin $pins {
                 if {[string match $pattern [get_full_name $pin]]} {
-                    lappend values [get_property $pin arrival_max_rise]
+                    lappend values [expr {[get_property $pin arrival_max_rise] - $start}]
                 }
             }
             if {[llength $values] > 0} {
@@ -202,17 +208,17 @@ foreach name [array names gated] {
     lappend parent_loads [$gate findITerm CLK]
 }
 set port_parent [buffer_pins sg13g2_buf_8 clk_out_port $parent_loads $port_center]
-buffer_pins sg13g2_buf_4 clk_out_port_ctl $direct
+buffer_pins sg13g2_buf_8 clk_out_port_ctl $direct
 foreach name [lsort [array names gated]] {
     foreach group [chunks $gated($name) $leaf_fanout] {
-        buffer_pins sg13g2_buf_4 clk_out_port_data $group
+        buffer_pins sg13g2_buf_8 clk_out_port_data $group
     }
 }
 puts "cts: output port, [llength $port_regs] registers under [$port_parent getName]"
 
-# The out_clk pad gets a buffer of its own beside the toggle register. Placement had shared that
-# path with the logic that reads the phase of out_clk, and each shared stage delays the clock at
-# the pin, which the output data then has to wait for.
+# The out_clk pad gets a buffer of its own beside the toggle register. After placement it hung on
+# buffers that also drive the logic reading the phase of out_clk, and each of them delays the clock
+# at the pin, which the output data then has to wait for.
 set toggle [[lindex $direct [lsearch -glob [pin_names $direct] {u_core.u_out_port.out_clk*}]] getInst]
 set clock_pad_in [[pad_of out_clk] findITerm c2p]
 set forward [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_out_forward]
@@ -293,7 +299,8 @@ foreach point $points {
 puts [format "cts: clk trunk of %d buffers to (%.0f, %.0f)" [llength $points] $tap_x $tap_y]
 
 # Hand-built parts stay as they are. The tree builder would otherwise balance the capture and
-# output registers against the deep branches and buffer the trunk again.
+# output registers against the deep branches and buffer the trunk again. The in_clk pad drives the
+# test clock mux without a buffer for the same reason.
 set held {}
 foreach inst $hand_built {
     set_dont_touch [$inst getName]
@@ -312,9 +319,73 @@ set_dont_touch [list [$forward getName] [$forward_net getName]]
 detailed_placement
 
 # Tree
+# The 0.6 ns limit on skew counts the SRAM and port pins too, and routing added up to 0.15 ns to
+# the tree's own skew in trials, so the builder aims well below it.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $leaf_fanout -max_skew 0.2
+clock_tree_synthesis -sink_clustering_size $leaf_fanout -max_skew 0.1
 report_cts
+repair_clock_tree -max_skew 0.1 -no_timing
+
+# The tree builder balances the output port on its slowest leaves, those behind the clock gate,
+# so the other leaf gets buffers in front until the two sides meet.
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach name [pin_names $iterms] {
+        set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+set gated_pins {}
+foreach name [array names gated] {
+    set gated_pins [concat $gated_pins $gated($name)]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_leaf [[lindex $direct 0] getNet]
+for {set i 0} {$i < 4} {incr i} {
+    set gap [expr {[mean_arrival $gated_pins] - [mean_arrival $direct]}]
+    puts [format "cts: output port, leaves behind the gate %.3f ns later than the others" $gap]
+    if {$gap < 0.15} {
+        break
+    }
+    foreach iterm [$port_leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+        }
+    }
+    set upstream [[$leaf findITerm A] getNet]
+    unset_dont_touch [list [$leaf getName] [$upstream getName]]
+    set delay [buffer_pins sg13g2_buf_2 clk_out_port_ctl [list [$leaf findITerm A]] [centroid [list [$leaf findITerm A]]]]
+    set_dont_touch [list [$leaf getName] [$delay getName] [$upstream getName] [[output_net $delay] getName]]
+    set port_leaf [[$leaf findITerm A] getNet]
+    estimate_parasitics -placement
+}
+
+# The SRAM clock pins may lead the registers by up to 0.3 ns, for the SRAMs' hold. A pin that the
+# tree put further ahead gets buffers in front, with room left for routing.
+set sram_lead 0.25
+set clk_pins [all_registers -clock [get_clocks clk] -clock_pins]
+set sum 0.0
+foreach pin $clk_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set clk_mean [expr {$sum / [llength $clk_pins]}]
+set sram_buffers 0
+foreach pin $clk_pins {
+    set name [get_full_name $pin]
+    if {![string match *u_sram.u_macro/*CLK $name]} {
+        continue
+    }
+    for {set i 0} {$i < 4 && [get_property [get_pins $name] arrival_max_rise] < $clk_mean - $sram_lead} {incr i} {
+        lassign [split $name /] inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $name -location [pin_at $iterm] \
+            -buffer_name clk_sram -net_name clk_sram
+        estimate_parasitics -placement
+        incr sram_buffers
+    }
+}
+puts "cts: $sram_buffers buffers in front of SRAM clock pins"
 detailed_placement
 
 # Constraints again, now with the tree
@@ -386,6 +457,7 @@ define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 set_mode shift
 set_propagated_clock [all_clocks]
+set_load $bond_pad_load [all_inputs]
 set_mode func
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

@@ -23,19 +23,59 @@ define_scene slow -mode func -liberty $slow_libs
 define_scene fast -mode func -liberty $fast_libs
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
+# Estimates leave out the bond pad on each input's net, which extraction finds at about 1.6 pF,
+# so it stands in as a port load until the wires are extracted.
+set bond_pad_load 1.6
 foreach mode {shift func} {
     set_mode $mode
     set_propagated_clock [all_clocks]
+    set_load $bond_pad_load [all_inputs]
 }
 
-set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set_extraction_rules_file $rules_file
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
-set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set hold_margin 0.1
 set diode sg13g2_antennanp
+
+proc pad_of {port} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isPad] && [[$iterm getMTerm] getName] == "pad"} {
+            return $inst
+        }
+    }
+    error "no pad on $port"
+}
+
+# Late arrival of clk at its registers and SRAM pins, from its pad, and the spread of the SRAM
+# and output port pins against the mean
+proc report_clk {tag} {
+    set start [get_property [get_pins "[[pad_of clk] getName]/pad"] arrival_max_rise]
+    set sram {}
+    set port {}
+    set all {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set value [expr {[get_property $pin arrival_max_rise] - $start}]
+        lappend all $value
+        if {[string match *u_sram.u_macro/* [get_full_name $pin]]} {
+            lappend sram $value
+        } elseif {[string match u_core.u_out_port.out_* [get_full_name $pin]]} {
+            lappend port $value
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set all [lsort -real $all]
+    set sram [lsort -real $sram]
+    set port [lsort -real $port]
+    puts [format "$tag: clk %.3f to %.3f ns from the pad, skew %.3f, SRAM pins %+.3f to %+.3f, output port %+.3f to %+.3f from the mean" \
+        [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}] \
+        [expr {[lindex $sram 0] - $mean}] [expr {[lindex $sram end] - $mean}] \
+        [expr {[lindex $port 0] - $mean}] [expr {[lindex $port end] - $mean}]]
+}
 
 proc report_slack {title} {
     puts "route: $title"
@@ -48,10 +88,11 @@ proc report_slack {title} {
 }
 
 # Global route
-# Metal2 and Metal3 carry most pin access, and crowding them slows detailed routing most.
-set_global_routing_layer_adjustment Metal1 0.65
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Metal1 to Metal3 carry the pin access, and crowding them slows detailed routing most. These
+# shares left the corners of the metadata SRAMs a few tracks over, on edges with tracks to spare.
+set_global_routing_layer_adjustment Metal1 0.5
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 file mkdir $build_dir/route
 global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose
@@ -65,9 +106,17 @@ repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+file delete $build_dir/route/congestion.rpt
 global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route after repair"
+set overflow 0
+if {[file exists $build_dir/route/congestion.rpt]} {
+    set report [open $build_dir/route/congestion.rpt]
+    set overflow [regexp -all {violation type} [read $report]]
+    close $report
+}
+puts "route: $overflow gcell edges over the adjusted capacity"
 
 # Antennas
 repair_antennas $diode -ratio_margin 20
@@ -75,7 +124,18 @@ check_placement
 check_antennas
 
 # Decap in every gap that takes one, ahead of detailed routing, where it stays clean of M1.b
-filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4}
+# The placer fills gaps whole, so the slivers go in as filler first and come out again.
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set decaps 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master]} {
+        odb::dbInst_destroy $inst
+    } elseif {[string match sg13g2_decap_* $master]} {
+        incr decaps
+    }
+}
+puts "route: $decaps decap cells"
 global_connect
 
 # Detailed route
@@ -91,8 +151,14 @@ check_placement
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 save_stage route
 
+foreach mode {shift func} {
+    set_mode $mode
+    set_load 0 [all_inputs]
+}
 extract_parasitics -ext_model_file $rules_file -for_timing
 report_slack "detailed route, extracted"
+set_mode func
+report_clk route
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow at the commit named. Slack figures are at the
+slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty;
+before the clock tree they use ideal clocks and placement wire estimates.
+Area is standard-cell area without fill, decap and tap cells. The record of
+each run that decided something is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - 68c2380
+     - placement
+     - -1.53
+     - -2.34
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`p1_p2_trial_placement`
+   * - P2
+     - ef728be
+     - placement
+     - 0.00 (worst +1.09)
+     - 0.00
+     - not run
+     - GPL 0.099, no global route
+     - not run
+     - 509,628 at synthesis
+     - :doc:`p1_p2_trial_placement`
