@@ -20,6 +20,12 @@ set slow_libs [list \
 foreach sram $sram_masters {
     lappend slow_libs $kit_dir/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }
+set fast_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach sram $sram_masters {
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+}
 
 # Design and build
 set top bbmux_chip
@@ -67,7 +73,29 @@ set spare_reach 144.0
 set spare_crowding 0.5
 
 # Placement
-set place_density 0.62
+set place_density 0.45
+
+# Placement regions by instance name
+set input_port_cells {
+    u_core.u_in_port.*
+    u_core.u_in_fifo.g_entry*
+    u_core.u_in_fifo.wr_*
+    u_core.u_in_fifo.g_cross*.u_rd_to_wr.*
+}
+set input_region_width 200.0
+set output_port_cells {u_core.u_out_port.*}
+set output_pads {out_sof out_valid out_data* out_clk}
+set output_region_width 40.0
+set framer_cells {u_core.u_framer.*}
+set capture_cells {
+    {u_core.u_buffer.g_macro\[%d\].cap_q*}
+    {u_core.u_buffer.g_macro\[%d\].u_cap_gate.*}
+}
+set capture_macro {u_core.u_buffer.g_macro\[%d\].u_sram.u_macro}
+set capture_pins A_DOUT*
+set capture_region_depth 90.0
+set meta_pin_margin 60.0
+set meta_pin_density 30
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 

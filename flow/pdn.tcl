@@ -165,6 +165,65 @@ proc overlaps {a b} {
     return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
+# Where a feed lands on its ring across the end of one of its own straps, pdngen has already put a
+# TopVia2 array there, and a second array on top breaks cut spacing. The feed's array is cut into
+# pieces that keep 1 um clear of every TopVia2 array of the net.
+proc feed_vias {swire side x1 y1 x2 y2} {
+    global block tm1 dbu
+    set gap [expr {round(1.0 * $dbu)}]
+    set reach [list [expr {$x1 - $gap}] [expr {$y1 - $gap}] [expr {$x2 + $gap}] [expr {$y2 + $gap}]]
+    set along_x [expr {$side in {north south}}]
+    set taken {}
+    foreach other [[$swire getNet] getSWires] {
+        foreach box [$other getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [expr {[$box getTechVia] != "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            if {[$via getBottomLayer] != $tm1
+                || ![overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $reach]} {
+                continue
+            }
+            if {$along_x} {
+                lappend taken [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+            } else {
+                lappend taken [list [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]]
+            }
+        }
+    }
+
+    set start [expr {$along_x ? $x1 : $y1}]
+    set end [expr {$along_x ? $x2 : $y2}]
+    set pieces {}
+    foreach interval [lsort -integer -index 0 $taken] {
+        lassign $interval low high
+        if {$low > $start} {
+            lappend pieces [list $start [expr {min($low, $end)}]]
+        }
+        set start [expr {max($start, $high)}]
+    }
+    if {$start < $end} {
+        lappend pieces [list $start $end]
+    }
+
+    set placed 0
+    foreach piece $pieces {
+        lassign $piece low high
+        if {$high - $low < round(2.0 * $dbu)} {
+            continue
+        }
+        if {$along_x} {
+            odb::dbSBox_create $swire {*}[top_via $low $y1 $high $y2] STRIPE
+        } else {
+            odb::dbSBox_create $swire {*}[top_via $x1 $low $x2 $high] STRIPE
+        }
+        incr placed
+    }
+    if {$placed == 0} {
+        error "no room for a feed via at ([expr {$x1 / $dbu}], [expr {$y1 / $dbu}])"
+    }
+}
+
 set feeds 0
 foreach inst [$block getInsts] {
     set kind [[$inst getMaster] getName]
@@ -264,18 +323,18 @@ foreach inst [$block getInsts] {
     set d_rail [expr {round(178.0 * $dbu)}]
     if {$net == "VSS"} {
         odb::dbSBox_create $swire $tm2 {*}[pad_box $inst $side $d_pin $ring_far $l1 $l2] STRIPE
-        odb::dbSBox_create $swire {*}[top_via {*}[pad_box $inst $side $d_pin $d_rail $l1 $l2]] STRIPE
+        feed_vias $swire $side {*}[pad_box $inst $side $d_pin $d_rail $l1 $l2]
         if {$ring_layer == $tm1} {
-            odb::dbSBox_create $swire {*}[top_via {*}[pad_box $inst $side $ring_near $ring_far $l1 $l2]] STRIPE
+            feed_vias $swire $side {*}[pad_box $inst $side $ring_near $ring_far $l1 $l2]
         }
     } elseif {$ring_layer == $tm1} {
         odb::dbSBox_create $swire $tm2 {*}[pad_box $inst $side $d_pin $ring_far $l1 $l2] STRIPE
-        odb::dbSBox_create $swire {*}[top_via {*}[pad_box $inst $side $ring_near $ring_far $l1 $l2]] STRIPE
+        feed_vias $swire $side {*}[pad_box $inst $side $ring_near $ring_far $l1 $l2]
     } else {
         odb::dbSBox_create $swire $tm2 {*}[pad_box $inst $side $d_pin $d_step $l1 $l2] STRIPE
-        odb::dbSBox_create $swire {*}[top_via {*}[pad_box $inst $side $pad_depth $d_step $l1 $l2]] STRIPE
+        feed_vias $swire $side {*}[pad_box $inst $side $pad_depth $d_step $l1 $l2]
         odb::dbSBox_create $swire $tm1 {*}[pad_box $inst $side $pad_depth $ring_far $l1 $l2] STRIPE
-        odb::dbSBox_create $swire {*}[top_via {*}[pad_box $inst $side $ring_near $ring_far $l1 $l2]] STRIPE
+        feed_vias $swire $side {*}[pad_box $inst $side $ring_near $ring_far $l1 $l2]
     }
 
     set bpin [odb::dbBPin_create [$block findBTerm $net]]
@@ -288,39 +347,48 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# TopMetal2 lines over 5 um wide that run side by side for more than 50 um keep 5 um apart (TM2.bR).
+# TopMetal2 lines that run side by side for more than 50 um keep 5 um apart where either is over
+# 5 um wide (TM2.bR). The top plates of the via arrays count as lines too.
 set tm2 [[[ord::get_db] getTech] findLayer TopMetal2]
-set wide {}
+set lines {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         continue
     }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] != $tm2} {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] != "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[$via getTopLayer] != $tm2} {
+                    continue
+                }
+            } elseif {[$box getTechLayer] != $tm2} {
                 continue
             }
-            if {min([$box getDX], [$box getDY]) > 5.0 * $dbu} {
-                lappend wide [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
+            lappend lines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {min([$box getDX], [$box getDY])}]]
         }
     }
 }
 set close 0
-for {set i 0} {$i < [llength $wide]} {incr i} {
-    lassign [lindex $wide $i] ax1 ay1 ax2 ay2
-    for {set j [expr {$i + 1}]} {$j < [llength $wide]} {incr j} {
-        lassign [lindex $wide $j] bx1 by1 bx2 by2
+for {set i 0} {$i < [llength $lines]} {incr i} {
+    lassign [lindex $lines $i] ax1 ay1 ax2 ay2 a_width
+    for {set j [expr {$i + 1}]} {$j < [llength $lines]} {incr j} {
+        lassign [lindex $lines $j] bx1 by1 bx2 by2 b_width
+        if {max($a_width, $b_width) <= 5 * $dbu} {
+            continue
+        }
         set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
         set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
         if {$gap_y > 0 && $gap_x < 0 && -$gap_x > 50 * $dbu && $gap_y < 5 * $dbu} {
             incr close
+            puts "pdn: TopMetal2 at ([expr {$ax1 / $dbu}], [expr {$ay1 / $dbu}]) and ([expr {$bx1 / $dbu}], [expr {$by1 / $dbu}]) [expr {$gap_y / $dbu}] um apart"
         } elseif {$gap_x > 0 && $gap_y < 0 && -$gap_y > 50 * $dbu && $gap_x < 5 * $dbu} {
             incr close
+            puts "pdn: TopMetal2 at ([expr {$ax1 / $dbu}], [expr {$ay1 / $dbu}]) and ([expr {$bx1 / $dbu}], [expr {$by1 / $dbu}]) [expr {$gap_x / $dbu}] um apart"
         }
     }
 }
-puts "pdn: [llength $wide] TopMetal2 shapes over 5 um wide, $close pairs closer than 5 um over 50 um"
+puts "pdn: [llength $lines] TopMetal2 shapes, $close pairs closer than 5 um over 50 um"
 if {$close > 0} {
     error "TopMetal2 wide-line spacing (TM2.bR) broken $close times"
 }

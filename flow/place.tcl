@@ -12,8 +12,185 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Regions
+# Each group of cells is held in boxes taken from the macros and pads as placed, so that the
+# placement follows the data flow from the west pads to the east pads.
+proc cells_matching {patterns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc make_region {name boxes insts} {
+    if {[llength $insts] == 0} {
+        error "region $name has no cells"
+    }
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts "place: region $name, [llength $insts] cells in [llength $boxes] boxes"
+}
+
+# Band between the SRAM rows, inside their halos
+set core [$block getCoreArea]
+set band_y1 [$core yMin]
+set band_y2 [$core yMax]
+set sram_x1 [$core xMax]
+set sram_x2 [$core xMin]
+set packet_master [$db findMaster [lindex $sram_masters 0]]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] != $packet_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set sram_x1 [expr {min($sram_x1, [$box xMin])}]
+    set sram_x2 [expr {max($sram_x2, [$box xMax])}]
+    if {[$box yMin] == [$core yMin]} {
+        set band_y1 [expr {max($band_y1, [$box yMax] + [um $macro_halo])}]
+    } else {
+        set band_y2 [expr {min($band_y2, [$box yMin] - [um $macro_halo])}]
+    }
+}
+
+# Read capture registers along the read data pins of their own SRAM
+set depth [um $capture_region_depth]
+for {set index 0} {[set macro [cells_matching [list [format $capture_macro $index]]]] != {}} {incr index} {
+    set pins_x1 [$core xMax]
+    set pins_x2 [$core xMin]
+    set pins_y 0
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {[string match $capture_pins [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            set pins_x1 [expr {min($pins_x1, [$box xMin])}]
+            set pins_x2 [expr {max($pins_x2, [$box xMax])}]
+            set pins_y [expr {$pins_y + ([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+    }
+    set pins_y [expr {$pins_y / $count}]
+    set box [$macro getBBox]
+    if {$pins_y < ([$box yMin] + [$box yMax]) / 2} {
+        set y1 [expr {[$box yMin] - $depth}]
+        set y2 [expr {[$box yMin] - [um $macro_halo]}]
+    } else {
+        set y1 [expr {[$box yMax] + [um $macro_halo]}]
+        set y2 [expr {[$box yMax] + $depth}]
+    }
+    set patterns {}
+    foreach pattern $capture_cells {
+        lappend patterns [format $pattern $index]
+    }
+    make_region capture_$index [list [list [expr {max($pins_x1 - [um 20], [$core xMin])}] $y1 \
+        [expr {min($pins_x2 + [um 20], [$core xMax])}] $y2]] [cells_matching $patterns]
+}
+
+# Input port and the FIFO's write side at the west end of the band and in the west margin
+set west_x [expr {[$core xMin] + [um $input_region_width]}]
+make_region input_port [list \
+    [list [$core xMin] [expr {$band_y1 + $depth}] $west_x [expr {$band_y2 - $depth}]] \
+    [list [$core xMin] [$core yMin] [expr {$sram_x1 - [um $macro_halo]}] [$core yMax]]] \
+    [cells_matching $input_port_cells]
+
+# Output port beside its pads, along the east edge of the core
+set pads_y1 [$core yMax]
+set pads_y2 [$core yMin]
+foreach bterm [$block getBTerms] {
+    set wanted 0
+    foreach pattern $output_pads {
+        if {[string match $pattern [$bterm getName]]} {
+            set wanted 1
+        }
+    }
+    if {!$wanted} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            set box [[$iterm getInst] getBBox]
+            set pads_y1 [expr {min($pads_y1, [$box yMin])}]
+            set pads_y2 [expr {max($pads_y2, [$box yMax])}]
+        }
+    }
+}
+make_region output_port [list [list [expr {[$core xMax] - [um $output_region_width]}] \
+    [expr {max($pads_y1, [$core yMin])}] [$core xMax] [expr {min($pads_y2, [$core yMax])}]]] \
+    [cells_matching $output_port_cells]
+
+# Frame builder in the east end of the band, clear of the capture registers
+set east_column 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] == $packet_master} {
+        set east_column [expr {max($east_column, [[$inst getBBox] xMin])}]
+    }
+}
+make_region framer [list [list $east_column [expr {$band_y1 + $depth}] \
+    [expr {[$core xMax] - [um $output_region_width]}] [expr {$band_y2 - $depth}]]] \
+    [cells_matching $framer_cells]
+
+# Pin edges and ends of the metadata SRAMs
+# Global routing ran a few tracks over along the pin edges and at the ends of the pair, where
+# every route from north to south of the band has to pass, so the cells there are held to a lower
+# density.
+set meta_master [$db findMaster [lindex $sram_masters 1]]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] != $meta_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set pins_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            set pins_y [expr {$pins_y + ([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+            incr count
+        }
+    }
+    set pins_y [expr {$pins_y / $count}]
+    set reach [expr {$macro_halo + $meta_pin_margin}]
+    set x1 [expr {[$box xMin] / double($dbu) - $reach}]
+    set x2 [expr {[$box xMax] / double($dbu) + $reach}]
+    if {$pins_y < ([$box yMin] + [$box yMax]) / 2} {
+        set y1 [expr {[$box yMin] / double($dbu) - $reach}]
+        set y2 [expr {[$box yMin] / double($dbu) - $macro_halo}]
+    } else {
+        set y1 [expr {[$box yMax] / double($dbu) + $macro_halo}]
+        set y2 [expr {[$box yMax] / double($dbu) + $reach}]
+    }
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $meta_pin_density
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    create_blockage -region [list $x1 $y1 [expr {$x1 + $meta_pin_margin}] $y2] -max_density $meta_pin_density
+    create_blockage -region [list [expr {$x2 - $meta_pin_margin}] $y1 $x2 $y2] -max_density $meta_pin_density
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed 1
+
+# Slew, load and fanout
+# Repair comes ahead of the scan stitching, so that every chain runs from flop to flop without a
+# buffer between and the floorplan check can trace it.
+set_max_fanout 8 [current_design]
+estimate_parasitics -placement
+repair_design
 
 # Clock domain of each scan flop: the pads reached back through buffers, clock gates and clock muxes
 # In shift mode every clock mux picks clk, so a flop behind a mux counts in its other source's domain.

@@ -6,12 +6,6 @@ set_thread_count 4
 read_db $build_dir/cts/cts.odb
 
 # Corners and modes
-set fast_libs [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
-foreach sram $sram_masters {
-    lappend fast_libs $kit_dir/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
-}
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }
