@@ -27,8 +27,3 @@ set scan_outputs [get_ports {out_clk out_sof out_valid out_data[*] spi_miso}]
 set_output_delay -clock clk -max 10.0 $scan_outputs
 set_output_delay -clock clk -min 0.0 $scan_outputs
 
-# In shift every flop takes its scan input, so the functional inputs reach no D pin that
-# captures. Their hold checks would only pad functional paths (out_req to req_pending then
-# missed setup by 0.28 ns after routing). The scan shift simulation toggles these inputs at
-# random during shift and checks that every chain still shifts its pattern unchanged.
-set_false_path -hold -from [get_ports {out_req spi_cs_n spi_mosi in_sop in_valid in_stream[*] in_data[7:4]}]

@@ -216,7 +216,7 @@ puts "cts: output port, [llength $port_regs] registers under [$port_parent getNa
 set toggle [[lindex $direct [lsearch -glob [pin_names $direct] {u_core.u_out_port.out_clk*}]] getInst]
 set clock_pad_in [[pad_of out_clk] findITerm c2p]
 set forward [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_out_forward]
-set forward_net [odb::dbNet_create $block clk_out_forward]
+set forward_net [odb::dbNet_create $block clk_out_forward_net]
 [$forward findITerm A] connect [[$toggle findITerm Q] getNet]
 $clock_pad_in disconnect
 $clock_pad_in connect $forward_net

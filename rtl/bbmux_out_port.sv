@@ -31,12 +31,19 @@ module bbmux_out_port (
     assign out_phase = ~out_clk;
 
     // frame request
+    // Scan shift takes no frame request. With the pin gated by scan_en its
+    // path stops in shift, where a hold fix against the 0 ns shift budget
+    // would eat the setup margin that the forwarded clock leaves in use.
+    logic req_in;
+
+    assign req_in = out_req & ~test_en;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req_pending <= 1'b0;
         end else if (req_take) begin
             req_pending <= 1'b0;
-        end else if (out_phase && out_req && !block_req) begin
+        end else if (out_phase && req_in && !block_req) begin
             req_pending <= 1'b1;
         end
     end
