@@ -203,8 +203,10 @@ foreach name [array names gated] {
 }
 set port_parent [buffer_pins sg13g2_buf_8 clk_out_port $parent_loads $port_center]
 buffer_pins sg13g2_buf_8 clk_out_port_ctl $direct
+# Every load of a gated net goes below a leaf, the scan lockup latches that chains hang there too;
+# left on the gate's output they saw 400 ps of clock slew.
 foreach name [lsort [array names gated]] {
-    foreach group [chunks $gated($name) $leaf_fanout] {
+    foreach group [chunks [loads_of [$block findNet $name]] $leaf_fanout] {
         buffer_pins sg13g2_buf_8 clk_out_port_data $group
     }
 }
