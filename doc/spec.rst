@@ -245,6 +245,13 @@ ISCR (``T``) and, for each stream, its enable, packet count ``c``, offset ``o``
 model occupancy ``m``, arrivals in the last frame interval ``a``, ``DELAY`` and
 ``BOUND``. The frame being judged ends at ``E = T + P``.
 
+Arrivals are counted in intervals of one frame time (7,274 core cycles) that
+restart at every pick and at the end of each interval. A pick that falls on
+the end of an interval takes that interval's count, and any other pick takes
+the last full interval. Back-to-back picks therefore count exactly the frame
+before, and a pick after an idle spell counts a recent frame time, not the
+whole spell.
+
 Each lane evaluates one stream (two in turn with fewer than eight lanes):
 
 .. list-table::

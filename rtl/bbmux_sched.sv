@@ -55,8 +55,31 @@ module bbmux_sched #(
         end
     end
 
-    // arrivals since the previous pick
+    // arrivals in the last frame interval
+    // Intervals of one frame time run freely and restart at every pick, so back
+    // to back picks count exactly the frame before. A pick that comes early
+    // after an idle spell drops its short interval and takes the last full one.
+    localparam logic [12:0] FRAME_CYCLES = 13'd7274;
+
+    logic [12:0] interval_cycle;
+    logic        interval_end;
+
+    assign interval_end = interval_cycle == FRAME_CYCLES - 13'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            interval_cycle <= '0;
+        end else if (flush || pick_start || interval_end) begin
+            interval_cycle <= '0;
+        end else begin
+            interval_cycle <= interval_cycle + 13'd1;
+        end
+    end
+
     logic [47:0] arrival_count;
+    logic [47:0] arrival_last;
+    logic [47:0] arrivals_now;
+    logic        last_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -65,7 +88,7 @@ module bbmux_sched #(
             arrival_count <= '0;
         end else begin
             for (int s = 0; s < 8; s++) begin
-                if (pick_start) begin
+                if (pick_start || interval_end) begin
                     arrival_count[6*s +: 6] <= {5'b0, commit_valid & (commit_stream == 3'(s))};
                 end else if (commit_valid && commit_stream == 3'(s) && arrival_count[6*s +: 6] != 6'd63) begin
                     arrival_count[6*s +: 6] <= arrival_count[6*s +: 6] + 6'd1;
@@ -73,6 +96,23 @@ module bbmux_sched #(
             end
         end
     end
+
+    bbmux_clock_gate u_gate_last (
+        .clk       (clk),
+        .enable    (interval_end | flush),
+        .test_en   (test_en),
+        .gated_clk (last_clk)
+    );
+
+    always_ff @(posedge last_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrival_last <= '0;
+        end else begin
+            arrival_last <= flush ? '0 : arrival_count;
+        end
+    end
+
+    assign arrivals_now = interval_end ? arrival_count : arrival_last;
 
     // snapshot
     // A stream with packets but no current head copy gets h = T, so its slack
@@ -120,7 +160,7 @@ module bbmux_sched #(
             snap_count    <= chip_count;
             snap_due      <= due_now;
             snap_occ      <= model_occ;
-            snap_arrivals <= arrival_count;
+            snap_arrivals <= arrivals_now;
             snap_bound    <= cfg_bound;
         end
     end
