@@ -180,6 +180,13 @@ initialize_floorplan -site $site \
     -die_area [list 0 0 $die_w $die_h] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_w}] [expr {$core_y + $core_h}]]
 
+# The rows that fit decide the core's real extent, which the macros and checks follow
+set core_box [[ord::get_db_block] getCoreArea]
+set core_x [expr {double([$core_box xMin]) / $dbu}]
+set core_y [expr {double([$core_box yMin]) / $dbu}]
+set core_w [expr {double([$core_box dx]) / $dbu}]
+set core_h [expr {double([$core_box dy]) / $dbu}]
+
 # Tracks
 foreach layer $track_layers {
     make_tracks $layer -x_offset [expr {$track_pitch_x / 2}] -x_pitch $track_pitch_x \
