@@ -8,6 +8,7 @@ SHELL := /bin/bash
 LANES   ?= 8
 TOP     := bbmux_chip
 THREADS ?= 4
+PYTHON_EXE ?= python3
 
 export BBMUX_BUILD   := build/bbmux
 export BBMUX_NETLIST := $(BBMUX_BUILD)/synth/$(TOP).v
@@ -20,7 +21,7 @@ FLOW_CONFIG := $(wildcard flow/config.tcl)
 
 SYNTH_DIR := $(BBMUX_BUILD)/synth
 
-.PHONY: all synth floorplan place cts route eco equiv bench early check-floorplan xcheck test signoff clean
+.PHONY: all synth floorplan place cts route eco finish gds equiv bench early check-floorplan xcheck test signoff clean
 
 all: place
 
@@ -76,6 +77,15 @@ eco: route
 	$(call stage,eco,$(BBMUX_BUILD)/route/route.odb $(SDC) $(FLOW_CONFIG) flow/eco.tcl $(wildcard build/signoff/bbmux/parasitics/*.spef),$(PNR_VERSION),$(BBMUX_BUILD)/eco/eco.odb,\
 		$(PNR) $(PNR_OPTIONS) flow/eco.tcl)
 
+# final database with fillers and supplies, then the merged GDS with seal ring and fill
+finish: eco
+	$(call stage,final,$(BBMUX_BUILD)/eco/eco.odb $(FLOW_CONFIG) flow/finish.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/final/bbmux_chip.def,\
+		$(PNR) $(PNR_OPTIONS) flow/finish.tcl)
+
+gds: finish
+	$(call stage,gds,$(BBMUX_BUILD)/final/bbmux_chip.def flow/gds.py,gds,$(BBMUX_BUILD)/final/bbmux_chip.gds,\
+		$(PYTHON_EXE) flow/gds.py $(BBMUX_BUILD)/final/bbmux_chip.def $(BBMUX_BUILD)/final/bbmux_chip.gds --work $(BBMUX_BUILD)/gds)
+
 # equivalence of the last netlist of the flow with the RTL
 LAST_LAYOUT := $(lastword $(wildcard $(BBMUX_BUILD)/floorplan/floorplan.odb $(BBMUX_BUILD)/pdn/pdn.odb $(BBMUX_BUILD)/place/place.odb $(BBMUX_BUILD)/cts/cts.odb $(BBMUX_BUILD)/route/route.odb $(BBMUX_BUILD)/eco/eco.odb))
 EQ_DIR := $(BBMUX_BUILD)/equiv
@@ -125,7 +135,7 @@ test:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-signoff:
+signoff: gds
 	$(SIGNOFF) run signoff/bbmux.toml
 
 clean:

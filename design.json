@@ -59,7 +59,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=spi",
+      "+test=resets",
+      "+test=sched",
+      "+test=sched_turn",
+      "+test=overflow",
+      "+test=input_errors",
+      "+test=iscr_wrap"
     ]
   },
   "spec": "doc/spec.rst",

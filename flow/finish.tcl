@@ -1,12 +1,19 @@
 # BBMUX final database: fillers, supply connections, final DEF and netlist
 source [file join [file dirname [info script]] config.tcl]
 
-load_stage route
+# The ECO round's database, which the flow always makes after routing
+set stage eco
+puts "finish: from $build_dir/$stage/$stage.odb"
+load_stage $stage
 set block [ord::get_db_block]
 
 # Fillers
-# Decap went in before detailed routing, where it fits. Only plain fillers are added here,
-# because decap next to routed Metal1 breaks the kit's M1.b spacing.
+# Decap went in before detailed routing. Only plain fillers are added here, for gaps that an
+# ECO left, because decap next to routed Metal1 breaks the kit's M1.b spacing.
+# Placement blockages only steered the placer, and the fillers go under them too.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement -prefix FILLER_ $fill_masters
 check_placement
@@ -37,9 +44,10 @@ if {$unconnected > 0} {
 }
 
 # Final views
-# signoff/bbmux.toml reads the DEF, and the scan simulation the netlist without physical cells.
+# signoff/bbmux.toml reads the DEF. The netlist leaves out fillers, decap and bond pads, which have
+# no function and no simulation model.
 set final_dir $build_dir/final
 file mkdir $final_dir
 write_db $final_dir/$top.odb
 write_def $final_dir/$top.def
-write_verilog -remove_cells [concat $fill_masters {sg13g2_decap_4 sg13g2_decap_8}] $final_dir/$top.v
+write_verilog -remove_cells [concat $fill_masters sg13g2_decap_4 sg13g2_decap_8 $bondpad_master] $final_dir/$top.v

@@ -2,6 +2,11 @@ include = "signoff/bbmux.limits.toml"
 design = "design.json"
 patience = 4
 
+# The die is over 10,000 cells and 10 mm2, so the decks run as at a release, without the kit's
+# extra rules, which run on one core and would take over an hour here.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/bbmux/synth/bbmux_chip.v"
 def = "build/bbmux/final/bbmux_chip.def"
