@@ -103,7 +103,7 @@ endif
 
 # sign-off runs
 bench:
-	$(SIGNOFF) run signoff/bbmux.toml --only lock,design,bench --out build/signoff-ci
+	$(SIGNOFF) run signoff/bbmux.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 early: place
 	$(SIGNOFF) run signoff/bbmux.toml --early $(BBMUX_BUILD)/place/place.def --out build/signoff-early

@@ -180,9 +180,10 @@ testbench ``bbmux_tb`` selected with ``+test=NAME``.
        ``scan_en`` low every domain runs on ``clk``, so the FIFO and SPI
        crossings become same-edge paths.
      - moderate
-     - A fourth timing mode, ``capture``, at 25 MHz without the asynchronous
-       exceptions (BBMUX specification, "Test").
-     - Sign-off timing in the ``capture`` mode.
+     - Planned, not yet done: a fourth timing mode, ``capture``, at 25 MHz
+       without the asynchronous exceptions. No constraints for it exist yet,
+       so the capture cycle is still untimed.
+     - None yet; open in the README.
    * - S4
      - The input-port reset could be released during BIST, so packets entered
        while the buffer was being flushed.

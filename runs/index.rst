@@ -40,3 +40,23 @@ each run that decided something is linked in the last column.
      - not run
      - 509,628 at synthesis
      - :doc:`p1_p2_trial_placement`
+   * - R1
+     - 1efefce
+     - detailed route, sign-off timing on the DEF
+     - +0.87 (sign-off)
+     - 0.00
+     - +0.096 (sign-off)
+     - 0
+     - 0 (router)
+     - 3,026,266 with macros
+     - :doc:`r1_route_closure`
+   * - R2
+     - 8a4bd4d
+     - merged GDS, whole sign-off run
+     - +0.755 (sign-off)
+     - 0.00
+     - +0.092 (sign-off)
+     - 0
+     - 353 DRC (Pad.fR), 0 router
+     - 732,678 standard cells
+     - :doc:`r2_first_signoff`
