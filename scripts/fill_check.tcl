@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] layout.tcl]
 set layout [load_layout]
 set block [ord::get_db_block]
 
-# Decap and filler masters of the rows
+# Narrowest decap
 set decap_width 0
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

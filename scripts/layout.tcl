@@ -1,4 +1,4 @@
-# Layout loading and result lines shared by the sign-off scripts
+# Layout loading and result lines for the sign-off scripts
 source [file join [file dirname [info script]] .. flow config.tcl]
 
 # BBMUX_CHECK_LAYOUT names the database or DEF; the final database by default.
@@ -23,6 +23,19 @@ proc load_layout {} {
         read_def $layout
     }
     return $layout
+}
+
+# Parasitics: extracted with the kit's rules once the layout is routed, estimated before
+proc load_parasitics {} {
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] != "NULL"} {
+            extract_parasitics -for_timing -ext_model_file $rules
+            return
+        }
+    }
+    puts "INFO parasitics: the layout has no routing, so wires are estimated from the placement"
+    estimate_parasitics -placement
 }
 
 set misses 0

@@ -71,7 +71,16 @@ report [expr {abs($share - $share_target) <= $share_tolerance}] share \
         $spare_area $cell_area $share $share_target $share_tolerance]
 
 # Reach: points every 5 um along both edges of every row, to their nearest group
-# Only groups within twice the limit in y are measured, which is exact for every point within reach.
+# Each row first looks at the groups within twice the limit in y, and at all of them only for a
+# point that none of those reaches.
+proc nearest_group {groups x y} {
+    set nearest 1e12
+    foreach entry $groups {
+        set nearest [expr {min($nearest, hypot($x - [lindex $entry 1], $y - [lindex $entry 2]))}]
+    }
+    return $nearest
+}
+
 set step [expr {round(5.0 * $dbu)}]
 set limit [expr {$reach_limit * $dbu}]
 set worst 0.0
@@ -93,12 +102,9 @@ foreach row [$block getRows] {
         }
         lappend xs [$box xMax]
         foreach x $xs {
-            set nearest 1e12
-            foreach entry $near {
-                set distance [expr {hypot($x - [lindex $entry 1], $y - [lindex $entry 2])}]
-                if {$distance < $nearest} {
-                    set nearest $distance
-                }
+            set nearest [nearest_group $near $x $y]
+            if {$nearest > 2 * $limit} {
+                set nearest [nearest_group $groups $x $y]
             }
             incr points
             if {$nearest > $limit} {
