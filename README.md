@@ -50,10 +50,15 @@ The outline at freeze: core 3497.76 x 1598.94 um, die 4238 x 2544 um, from
 - `runs/signoff.csv` is not recorded yet.
 - The testbench's nine runs take about 6.5 minutes in sign-off, against the
   40 seconds that gate-level and mutant runs call for.
-- The project's own scripts (scan shift simulation, clock insertion and skew
-  over every sink, spare coverage and map, decap and filler coverage,
-  TopMetal2 spacing, pad list, IR with BIST activity) are not yet run by
-  `make signoff`, and their results are not in this landing.
+- The project's own scripts are not yet run by `make signoff`. Run by hand on
+  an earlier routed database (the route of 15:20 at commit 61d380d, not R2's),
+  with each also seen to fail on its case in tests/cases: pad list, scan
+  shift through all four chains (1627/1627/1626/1626 flops), TopMetal2
+  spacing, clock insertion (3.31 ns) and IR drop at 1.25x with BIST on a row
+  (0.31%) passed; clock skew over every sink failed at 0.619 ns (limit 0.6),
+  spare cells failed (1.71% of cell area, and the core's southwest corner
+  463 um from a group), and decap was missing in 188 filler runs under the
+  placement blockages by the metadata SRAMs. These are open.
 - Placed cells are 29% over the planned 31,000 after the tree and repair; the
   lane count was set on the trial placement.
 - Timing mode `capture` (scan capture at 25 MHz with all domains on clk) is
