@@ -48,7 +48,7 @@ The outline at freeze: core 3497.76 x 1598.94 um, die 4238 x 2544 um, from
   7 um out from its cell.
 - spi_miso's 10.25 pF load lies beyond the tri-state pad's tables.
 - `runs/signoff.csv` is not recorded yet.
-- The testbench's nine runs take about 6.5 minutes in sign-off, against the
+- The testbench's nine runs take about 5 to 6.5 minutes in sign-off, against the
   40 seconds that gate-level and mutant runs call for.
 - The project's own scripts are not yet run by `make signoff`. Run by hand on
   an earlier routed database (the route of 15:20 at commit 61d380d, not R2's),
