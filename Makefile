@@ -10,7 +10,7 @@ TOP     := bbmux_chip
 THREADS ?= 4
 PYTHON_EXE ?= python3
 
-export BBMUX_BUILD   := build/bbmux
+export BBMUX_BUILD   ?= build/bbmux
 export BBMUX_NETLIST := $(BBMUX_BUILD)/synth/$(TOP).v
 export BBMUX_SDC     := constraints/bbmux_func.sdc
 export BBMUX_THREADS := $(THREADS)
