@@ -53,7 +53,7 @@ synth:
 
 # layout stages, each from the one before
 floorplan: synth
-	$(call stage,floorplan,$(BBMUX_NETLIST) $(SDC) $(FLOW_CONFIG) flow/floorplan.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/floorplan/floorplan.odb,\
+	$(call stage,floorplan,$(BBMUX_NETLIST) $(SDC) $(FLOW_CONFIG) flow/bondpad_bbmux.lef flow/floorplan.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/floorplan/floorplan.odb,\
 		$(PNR) $(PNR_OPTIONS) flow/floorplan.tcl)
 	$(call stage,scan,$(BBMUX_BUILD)/floorplan/floorplan.odb $(FLOW_CONFIG) flow/scan_swap.tcl,$(PNR_VERSION),$(BBMUX_BUILD)/scan/scan.odb,\
 		$(PNR) $(PNR_OPTIONS) flow/scan_swap.tcl)
@@ -83,7 +83,7 @@ finish: eco
 		$(PNR) $(PNR_OPTIONS) flow/finish.tcl)
 
 gds: finish
-	$(call stage,gds,$(BBMUX_BUILD)/final/bbmux_chip.def flow/gds.py,gds,$(BBMUX_BUILD)/final/bbmux_chip.gds,\
+	$(call stage,gds,$(BBMUX_BUILD)/final/bbmux_chip.def flow/gds.py flow/bondpad.py flow/bondpad_bbmux.lef,gds,$(BBMUX_BUILD)/final/bbmux_chip.gds,\
 		$(PYTHON_EXE) flow/gds.py $(BBMUX_BUILD)/final/bbmux_chip.def $(BBMUX_BUILD)/final/bbmux_chip.gds --work $(BBMUX_BUILD)/gds)
 
 # equivalence of the last netlist of the flow with the RTL

@@ -9,10 +9,9 @@ set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set pad_lef $kit_dir/sg13g2_io/lef/sg13g2_io.lef
 set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
-# The kit ships no abstract of its 70 um bond pad, so we take the one that the
-# open flow's IHP platform keeps beside the same pad cells.
-set bondpad_lef $flow_home/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-set bondpad_master bondpad_70x70
+# The kit ships no bond-pad abstract, so the pad is our own (flow/bondpad.py)
+set bondpad_lef [file join [file dirname [info script]] bondpad_bbmux.lef]
+set bondpad_master bondpad_bbmux
 
 set slow_libs [list \
     $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

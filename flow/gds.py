@@ -10,6 +10,9 @@ from pathlib import Path
 
 import klayout.db as db
 
+import bondpad
+
+FLOW = Path(__file__).resolve().parent
 KIT = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
 KIT_REF = KIT / "libs.ref"
 KIT_KLAYOUT = KIT / "libs.tech" / "klayout"
@@ -19,7 +22,7 @@ LEF_FILES = [
     KIT_REF / "sg13g2_stdcell/lef/sg13g2_tech.lef",
     KIT_REF / "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
     KIT_REF / "sg13g2_io/lef/sg13g2_io.lef",
-    Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+    FLOW / "bondpad_bbmux.lef",
 ] + [KIT_REF / f"sg13g2_sram/lef/{sram}.lef" for sram in SRAMS]
 
 CELL_GDS = [
@@ -27,8 +30,7 @@ CELL_GDS = [
     KIT_REF / "sg13g2_io/gds/sg13g2_io.gds",
 ] + [KIT_REF / f"sg13g2_sram/gds/{sram}.gds" for sram in SRAMS]
 
-BONDPAD = "bondpad_70x70"
-BONDPAD_SIZE = 70.0
+BONDPAD = bondpad.NAME
 
 # Pads, pad-ring fillers and corners and bond pads keep every fill out of their outlines, and
 # the SRAMs all fill below Metal5.
@@ -81,20 +83,12 @@ def kit_script(name, work, **values):
 
 
 def bondpad_gds(work):
-    """The kit's square bond pad, moved so that its origin is the LEF's lower-left corner."""
-    # bondpad.py names its top cell after the file
-    raw = work / "kit" / f"{BONDPAD}.gds"
-    kit_script("bondpad.py", work, diameter=BONDPAD_SIZE, shape="square", output=raw)
-    layout = db.Layout()
-    layout.read(str(raw))
-    cell = layout.cell(BONDPAD)
-    half = int(round(BONDPAD_SIZE / 2 / layout.dbu))
-    cell.transform(db.Trans(half, half))
-    box = cell.bbox()
-    if (box.left, box.bottom, box.width(), box.height()) != (0, 0, 2 * half, 2 * half):
-        raise SystemExit(f"gds: the kit's bond pad spans {box}, not its LEF outline")
+    """Our own bond pad, whose abstract must be the one that flow/bondpad.py writes."""
+    lef = FLOW / "bondpad_bbmux.lef"
+    if lef.read_text() != bondpad.lef_text():
+        raise SystemExit(f"gds: {lef} differs from the abstract that flow/bondpad.py writes")
     path = work / f"{BONDPAD}.gds"
-    layout.write(str(path))
+    bondpad.layout().write(str(path))
     return path
 
 

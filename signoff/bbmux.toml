@@ -13,13 +13,13 @@ def = "build/bbmux/final/bbmux_chip.def"
 gds = "build/bbmux/final/bbmux_chip.gds"
 
 # The flow builds on the kit's own technology LEF, whose TopVia rules and TopMetal2 spacing
-# table the open flow's copy lacks, and the pad ring adds the pad and bond-pad views.
+# table the open flow's copy lacks, and the pad ring adds the pad views and our own bond pad.
 [platform]
 lef = [
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+    "flow/bondpad_bbmux.lef",
 ]
 
 [[macro]]
