@@ -323,7 +323,10 @@ report_cts
 repair_clock_tree -max_skew 0.1 -no_timing
 
 # The tree builder balances the output port on its slowest leaves, those behind the clock gate,
-# so the other leaf gets buffers in front until the two sides meet.
+# so the other leaf (the out_clk toggle, out_sof and out_valid) gets buffers in front until the two
+# sides meet. That leaf starts about 0.9 ns early and each buffer takes 0.1 ns off, so it needs about
+# eight; with fewer it is the earliest sink of the chip and sets the skew. The loop stops at 0.15 ns
+# because routing brings the gated leaves about 0.1 ns earlier than this estimate.
 proc mean_arrival {iterms} {
     set sum 0.0
     foreach name [pin_names $iterms] {
@@ -338,7 +341,7 @@ foreach name [array names gated] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set port_leaf [[lindex $direct 0] getNet]
-for {set i 0} {$i < 4} {incr i} {
+for {set i 0} {$i < 12} {incr i} {
     set gap [expr {[mean_arrival $gated_pins] - [mean_arrival $direct]}]
     puts [format "cts: output port, leaves behind the gate %.3f ns later than the others" $gap]
     if {$gap < 0.15} {
