@@ -30,3 +30,10 @@ KIT_SIM_MODELS := -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   +define+FUNCTIONAL
 XCHECK_SIM     := poppy sim --top bbmux_xcheck_tb --seed 1 --timescale 1ns/1ps $(KIT_SIM_MODELS)
+
+# netlist simulation: poppy with the kit's models, without timing
+NETLIST_SIM  := poppy sim --seed 1 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL
+SCAN_SIM     := $(NETLIST_SIM) --top bbmux_scan_tb
+
+# the workload test on the final netlist, writing the switching activity of its nets as SAIF to $(1)
+WORKLOAD_SIM  = $(NETLIST_SIM) --top bbmux_tb $(KIT_SIM_MODELS) +test=workload --activity $(1) --activity-scope bbmux_tb.dut
