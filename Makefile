@@ -135,8 +135,12 @@ test:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# the whole sign-off, then the project's own layout checks, which run whatever sign-off found;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: gds
-	$(SIGNOFF) run signoff/bbmux.toml
+	@status=0; $(SIGNOFF) run signoff/bbmux.toml $(SIGNOFF_FLAGS) || status=$$?; $(MAKE) checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BBMUX_BUILD) build/signoff-ci build/signoff-early
+
+include checks.mk

@@ -71,6 +71,54 @@ proc load_timing {corner files} {
     set_propagated_clock [all_clocks]
 }
 
+# Pins of every clock network, from the clock's source through pads, buffers, inverters, muxes
+# and clock gates to the clock pins of the registers and macros. Liberty's clock pins alone would
+# leave out the buffers of the tree. Pins on the nets of the chip's ports are left out, as for
+# the insertion delay, because the board sets their slew.
+proc clock_network_pins {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm != "NULL"} {
+                lappend queue [$bterm getNet]
+            } else {
+                lappend queue [[sta::sta_to_db_pin $source] getNet]
+            }
+        }
+    }
+    array set seen {}
+    set names {}
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {$net == "NULL" || [info exists seen([$net getName])]} {
+            continue
+        }
+        set seen([$net getName]) 1
+        set board [expr {[llength [$net getBTerms]] > 0}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {!$board} {
+                lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|mux2|lgcp|slgcp|dlygate|IOPad)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    set pins {}
+    foreach name [lsort -unique $names] {
+        lappend pins {*}[get_pins -quiet [list $name]]
+    }
+    return $pins
+}
+
 # Clock-path slew of one mode at one corner, run as a session of its own
 if {[info exists ::env(BBMUX_CLOCK_SCENE)]} {
     lassign $::env(BBMUX_CLOCK_SCENE) mode corner
@@ -80,7 +128,7 @@ if {[info exists ::env(BBMUX_CLOCK_SCENE)]} {
     set worst 0.0
     set worst_pin ""
     set over 0
-    set pins [get_pins -hierarchical -filter "is_clock==1" *]
+    set pins [clock_network_pins]
     foreach pin $pins {
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         if {$slew > $worst} {

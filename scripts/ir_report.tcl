@@ -25,15 +25,89 @@ read_sdc $sdc_file
 load_parasitics
 set_propagated_clock [all_clocks]
 
-# The pads drive the board from IOVDD, so the switching of their pad pins is kept off the core
-# rails. Left in, the out_clk pad alone set the worst VDD drop, through the east side's pad ring.
+# Nets of a SAIF directly under the scope, as name {T0 T1 TC}, and the duration in ns
+proc saif_nets {file scope} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set path {}
+    set frames {}
+    set nets [dict create]
+    set duration 0.0
+    set unit 1.0
+    set timescale 1.0
+    set want [split $scope /]
+    foreach token [regexp -all -inline {\(|\)|(?:\\.|[^\s()\\])+} $text] {
+        if {$token == "("} {
+            lappend frames {}
+            continue
+        }
+        if {$token == ")"} {
+            set frame [lindex $frames end]
+            set frames [lrange $frames 0 end-1]
+            set head [lindex $frame 0]
+            set parent [lindex $frames end 0]
+            if {$head == "INSTANCE"} {
+                set path [lrange $path 0 end-1]
+            } elseif {$head == "TIMESCALE"} {
+                set timescale [lindex $frame 1]
+                set unit [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} [lindex $frame 2]]
+            } elseif {$head == "DURATION"} {
+                set duration [lindex $frame 1]
+            } elseif {$head in {T0 T1 TC} && [llength $frames] >= 2} {
+                lset frames end [concat [lindex $frames end] [list $head [lindex $frame 1]]]
+            } elseif {$parent == "NET" && $path == $want} {
+                set figures [dict merge {T0 0 T1 0 TC 0} [lrange $frame 1 end]]
+                dict set nets [string map {\\ ""} $head] [dict values [dict filter $figures key T0 T1 TC]]
+            }
+            continue
+        }
+        set frame [lindex $frames end]
+        if {[lindex $frame 0] == "INSTANCE" && [llength $frame] == 1} {
+            lappend path [string map {\\ ""} $token]
+        }
+        lset frames end [concat $frame [list $token]]
+    }
+    return [list $nets [expr {$duration * $timescale * $unit}]]
+}
+
+# The simulator's SAIF holds the nets of the flat netlist and not the pins of its cells, which
+# read_saif looks for, so every pin of each net gets the net's figures.
 proc read_activity {} {
-    global activity scope
+    global activity scope saif
     if {[string match *.saif* $activity]} {
         read_saif -scope $scope $activity
+        if {![info exists saif]} {
+            set saif [saif_nets $activity $scope]
+        }
+        lassign $saif nets duration
+        set annotated 0
+        set signal_nets 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            incr signal_nets
+            set key [string map {\\ ""} [$net getName]]
+            if {![dict exists $nets $key] || $duration <= 0} {
+                continue
+            }
+            lassign [dict get $nets $key] t0 t1 count
+            set pins [get_pins -quiet -of_objects [get_nets [list [$net getName]]]]
+            if {[llength $pins] > 0} {
+                set duty [expr {$t0 + $t1 > 0 ? double($t1) / ($t0 + $t1) : 0.0}]
+                set_power_activity -pins $pins -density [expr {$count / $duration}] -duty $duty
+            }
+            incr annotated
+        }
     } else {
         read_vcd -scope $scope $activity
+        set annotated -1
+        set signal_nets 0
     }
+
+    # The pads drive the board from IOVDD, so the switching of their pad pins is kept off the core
+    # rails. Left in, the out_clk pad alone set the worst VDD drop, through the east side's pad ring.
     set pad_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getType] in {PAD_INPUT PAD_OUTPUT PAD_INOUT} && [$inst findITerm pad] != "NULL"} {
@@ -41,11 +115,16 @@ proc read_activity {} {
         }
     }
     set_power_activity -pins [get_pins $pad_pins] -activity 0.0 -duty 0.0
+    return [list $annotated $signal_nets]
 }
-read_activity
+lassign [read_activity] annotated signal_nets
+if {$annotated >= 0} {
+    report [expr {$annotated >= 0.99 * $signal_nets}] activity \
+        "$annotated of $signal_nets signal nets annotated from [file tail $activity] (at least 99%)"
+}
 
 # Sources: the supply pins over the core supply pads, and nothing else
-set work [file join [file dirname $layout] ir]
+set work [file join [report_dir $layout] ir]
 file mkdir $work
 array set pad_master {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss}
 array set volts [list VDD $supply VSS 0.0]
@@ -159,7 +238,7 @@ foreach scenario {workload bist_north bist_south} {
 }
 
 # Report
-set report_file [file join [file dirname $layout] ir_report.rpt]
+set report_file [file join [report_dir $layout] ir_report.rpt]
 set out [open $report_file w]
 puts $out "Static IR drop of $layout"
 puts $out "Corner $corner, supply $supply V, sources: the supply pins over the six core VDD and six core VSS pads"

@@ -25,6 +25,13 @@ proc load_layout {} {
     return $layout
 }
 
+# Reports go to BBMUX_CHECK_DIR, or beside the layout
+proc report_dir {layout} {
+    set dir [expr {[info exists ::env(BBMUX_CHECK_DIR)] ? $::env(BBMUX_CHECK_DIR) : [file dirname $layout]}]
+    file mkdir $dir
+    return $dir
+}
+
 # Parasitics: extracted with the kit's rules once the layout is routed, estimated before
 proc load_parasitics {} {
     set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

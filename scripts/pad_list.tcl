@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 }
 
 # Pad list
-set csv_file [file join [file dirname $layout] pad_list.csv]
+set csv_file [file join [report_dir $layout] pad_list.csv]
 set csv [open $csv_file w]
 puts $csv "pad,cell,side,x_um,y_um,signal"
 set total 0

@@ -30,9 +30,25 @@ sources=(
 )
 
 # The testbench prints a line for each chain; the simulator's exit status carries the verdict.
+output=$(mktemp)
+trap 'rm -f "$output"' EXIT
 status=0
-$BBMUX_SIM "${sources[@]}" || status=$?
+$BBMUX_SIM "${sources[@]}" 2>&1 | tee "$output" || status=$?
 if [ $status -ne 0 ]; then
     echo "FAIL scan_shift: the simulation ended with status $status"
+    exit $status
 fi
-exit $status
+
+# A chain that bypasses flops still repeats its input, so the lengths must add up to every scan
+# flop of the netlist that is not a spare.
+spares=$(grep -cE '^\s*sg13g2_sdf\S+\s+\\?spare_' "$netlist" || true)
+chains=$(grep -c '^PASS chain' "$output" || true)
+shifted=$(sed -n 's/^PASS chain .* through \([0-9]*\) flops.*/\1/p' "$output" | awk '{sum += $1} END {print sum + 0}')
+total=$(grep -cE '^\s*sg13g2_sdf\S+\s' "$netlist" || true)
+flops=$((total - spares))
+if [ "$chains" -eq 4 ] && [ "${shifted:-0}" -eq "$flops" ]; then
+    echo "PASS scan_lengths: ${shifted} flops shifted through $chains chains, $flops scan flops in the netlist besides $spares spares"
+else
+    echo "FAIL scan_lengths: ${shifted:-0} flops shifted through $chains passing chains, $flops scan flops in the netlist besides $spares spares"
+    exit 1
+fi

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 # Spare-cell map
-set csv_file [file join [file dirname $layout] spare_map.csv]
+set csv_file [file join [report_dir $layout] spare_map.csv]
 set csv [open $csv_file w]
 puts $csv "group,x_um,y_um,cells"
 set groups {}
@@ -61,6 +61,23 @@ foreach group [lsort -integer [array names members]] {
 }
 close $csv
 puts "INFO spares: [llength $groups] groups written to $csv_file"
+
+# Core, macros and rows, for the picture of the map
+set outline [open [file join [report_dir $layout] spare_outline.csv] w]
+puts $outline "kind,x1_um,y1_um,x2_um,y2_um"
+set core [$block getCoreArea]
+puts $outline [join [list core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] ,]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $outline [join [list macro [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] ,]
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    puts $outline [join [list row [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] ,]
+}
+close $outline
 
 report [expr {[llength $groups] > 0 && [llength $incomplete] == 0}] groups \
     "[llength $groups] groups of [join $kinds {, }][expr {[llength $incomplete] ? ", incomplete: [join [lrange $incomplete 0 9] {, }]" : ""}]"

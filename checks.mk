@@ -1,0 +1,156 @@
+# Layout checks of the final BBMUX layout and their bad-input cases, included by the Makefile
+
+CHECKS_DIR = $(BBMUX_BUILD)/checks
+CASES_DIR  = $(BBMUX_BUILD)/check-cases
+FINAL      = $(BBMUX_BUILD)/final/$(TOP)
+LAYOUT_RUN = $(PNR) $(PNR_OPTIONS)
+ACTIVITY   = $(CHECKS_DIR)/workload.saif
+
+CHECKS = scan_shift xcheck clock_tree utilization spares spare_picture fill_check tm2_spacing pad_list activity ir_report
+
+.PHONY: checks check-cases $(addprefix check-,$(CHECKS))
+
+# Each check takes up to all of THREADS, so they run one at a time under make -j too
+.NOTPARALLEL: checks
+
+# One check with its log, exit status and run time in $(CHECKS_DIR). The recipe itself never
+# fails, so that every check runs; the summary gives the verdict.
+#   $(call run_check,NAME,COMMAND)
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@start=$$(date +%s); \
+	( $(2) ) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $(CHECKS_DIR)/$(1).status; \
+	echo "$(1): exit $$status in $$seconds s, log in $(CHECKS_DIR)/$(1).log"
+endef
+
+checks: $(addprefix check-,$(CHECKS))
+	@for check in $(CHECKS); do \
+		if [ ! -f $(CHECKS_DIR)/$$check.status ]; then \
+			echo "FAIL $$check: not run"; \
+			continue; \
+		fi; \
+		read status seconds < $(CHECKS_DIR)/$$check.status; \
+		results=$$(grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_DIR)/$$check.log | sed -E "s/^(PASS|FAIL|INFO) $$check: /\1 $$check: /;t;s/^(PASS|FAIL|INFO) /\1 $$check /"); \
+		if [ -n "$$results" ]; then echo "$$results"; fi; \
+		if [ "$$status" -ne 0 ] && ! grep -q '^FAIL ' $(CHECKS_DIR)/$$check.log; then \
+			echo "FAIL $$check: exit $$status without a result, see $$check.log"; \
+		elif ! echo "$$results" | grep -qE '^(PASS|FAIL) '; then \
+			echo "FAIL $$check: no result in $$check.log"; \
+		fi; \
+	done > $(CHECKS_DIR)/summary.txt
+	@{ echo; echo "check          exit  seconds"; \
+	for check in $(CHECKS); do \
+		if [ -f $(CHECKS_DIR)/$$check.status ]; then read status seconds < $(CHECKS_DIR)/$$check.status; else status=-; seconds=-; fi; \
+		printf "%-14s %4s %8s\n" $$check $$status $$seconds; \
+	done; } >> $(CHECKS_DIR)/summary.txt
+	@cat $(CHECKS_DIR)/summary.txt
+	@failed=$$(grep -c '^FAIL ' $(CHECKS_DIR)/summary.txt); \
+	if [ $$failed -gt 0 ]; then \
+		echo "checks: $$failed results failed, summary in $(CHECKS_DIR)/summary.txt"; exit 1; \
+	fi; \
+	echo "checks: all passed, summary in $(CHECKS_DIR)/summary.txt"
+
+# scan shift through every chain of the final netlist, and the four-state run of the RTL
+check-scan_shift:
+	$(call run_check,scan_shift,BBMUX_SIM="$(SCAN_SIM)" scripts/scan_shift.sh $(FINAL).v)
+
+check-xcheck:
+	$(call run_check,xcheck,\
+		if $(MAKE) --no-print-directory xcheck; then \
+			sed -n 's/^XCHECK PASS: /PASS xcheck: /p' $(BBMUX_BUILD)/xcheck/xcheck.log; \
+		else \
+			echo "FAIL xcheck: $$(grep -m1 -o 'XCHECK FAIL.*' $(BBMUX_BUILD)/xcheck/xcheck.log || echo 'no result in xcheck.log')"; exit 1; \
+		fi)
+
+# layout
+check-clock_tree:
+	$(call run_check,clock_tree,BBMUX_CHECK_LAYOUT=$(FINAL).odb $(LAYOUT_RUN) scripts/clock_tree.tcl)
+
+check-utilization:
+	$(call run_check,utilization,BBMUX_CHECK_LAYOUT=$(FINAL).odb $(LAYOUT_RUN) scripts/utilization.tcl)
+
+check-spares:
+	$(call run_check,spares,BBMUX_CHECK_LAYOUT=$(FINAL).odb BBMUX_CHECK_DIR=$(CHECKS_DIR) $(LAYOUT_RUN) scripts/spares.tcl)
+
+check-spare_picture: check-spares
+	$(call run_check,spare_picture,\
+		$(PYTHON_EXE) scripts/spare_picture.py $(CHECKS_DIR)/spare_map.csv $(CHECKS_DIR)/spare_outline.csv $(CHECKS_DIR)/spare_map.png \
+		&& echo "PASS spare_picture: $(CHECKS_DIR)/spare_map.png" || { echo "FAIL spare_picture: no picture of the spare map"; exit 1; })
+
+check-fill_check:
+	$(call run_check,fill_check,BBMUX_CHECK_LAYOUT=$(FINAL).odb $(LAYOUT_RUN) scripts/fill_check.tcl)
+
+check-tm2_spacing:
+	$(call run_check,tm2_spacing,$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL).gds)
+
+check-pad_list:
+	$(call run_check,pad_list,BBMUX_CHECK_LAYOUT=$(FINAL).odb BBMUX_CHECK_DIR=$(CHECKS_DIR) $(LAYOUT_RUN) scripts/pad_list.tcl)
+
+# IR drop, with the activity of the workload test on the final netlist
+check-activity:
+	$(call run_check,activity,\
+		rm -f $(ACTIVITY); \
+		$(call WORKLOAD_SIM,$(ACTIVITY)) $(FINAL).v model/bbmux_ref_pkg.sv tb/bbmux_tb.sv; \
+		if grep -q '^BENCH PASS' $(CHECKS_DIR)/activity.log && [ -s $(ACTIVITY) ]; then \
+			echo "PASS activity: $$(grep -m1 '^test workload' $(CHECKS_DIR)/activity.log) and nets written to $(ACTIVITY)"; \
+		else \
+			echo "FAIL activity: the workload test did not pass on the final netlist"; exit 1; \
+		fi)
+
+check-ir_report: check-activity
+	$(call run_check,ir_report,\
+		BBMUX_CHECK_LAYOUT=$(FINAL).odb BBMUX_CHECK_DIR=$(CHECKS_DIR) BBMUX_ACTIVITY=$(ACTIVITY) BBMUX_ACTIVITY_SCOPE=bbmux_tb/dut \
+		$(LAYOUT_RUN) scripts/ir_report.tcl)
+
+# Bad-input cases, each made from the final layout, whose check must fail on the result named.
+# The good layout may fail spare reach already, so the spare case must also leave more points
+# out of reach than the good layout.
+#   $(call run_case,NAME,COMMAND,RESULT)
+define run_case
+	@mkdir -p $(CASES_DIR)
+	@if ( $(2) ) > $(CASES_DIR)/$(1).log 2>&1; then \
+		echo "FAIL case $(1): its check passed"; echo "$(1)" >> $(CASES_DIR)/missed; \
+	elif grep -qE '^FAIL $(3)' $(CASES_DIR)/$(1).log; then \
+		echo "PASS case $(1): $$(grep -m1 -E '^FAIL $(3)' $(CASES_DIR)/$(1).log)"; \
+	else \
+		echo "FAIL case $(1): no 'FAIL $(3)' in $(CASES_DIR)/$(1).log"; echo "$(1)" >> $(CASES_DIR)/missed; \
+	fi
+endef
+
+check-cases:
+	@rm -rf $(CASES_DIR)
+	@mkdir -p $(CASES_DIR)
+	tclsh tests/cases/broken_scan_chain.tcl $(FINAL).v $(CASES_DIR)/broken_scan_chain.v
+	$(call run_case,broken_scan_chain,BBMUX_SIM="$(SCAN_SIM)" scripts/scan_shift.sh $(CASES_DIR)/broken_scan_chain.v,chain)
+	BBMUX_CASE_IN=$(FINAL).odb BBMUX_CASE_OUT=$(CASES_DIR)/late_sram_clock.odb $(PNR) $(PNR_OPTIONS) tests/cases/late_sram_clock.tcl > $(CASES_DIR)/late_sram_clock.make.log 2>&1
+	$(call run_case,late_sram_clock,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/late_sram_clock.odb $(LAYOUT_RUN) scripts/clock_tree.tcl,(insertion|skew))
+	BBMUX_CASE_IN=$(FINAL).odb BBMUX_CASE_OUT=$(CASES_DIR)/missing_macro.odb $(PNR) $(PNR_OPTIONS) tests/cases/missing_macro.tcl > $(CASES_DIR)/missing_macro.make.log 2>&1
+	$(call run_case,missing_macro,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/missing_macro.odb $(LAYOUT_RUN) scripts/utilization.tcl,utilization)
+	tclsh tests/cases/missing_spare_group.tcl $(FINAL).def $(CASES_DIR)/missing_spare_group.def
+	$(call run_case,missing_spare_group,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/missing_spare_group.def BBMUX_CHECK_DIR=$(CASES_DIR)/spares $(LAYOUT_RUN) scripts/spares.tcl,reach)
+	@BBMUX_CHECK_LAYOUT=$(FINAL).odb BBMUX_CHECK_DIR=$(CASES_DIR)/spares_good $(LAYOUT_RUN) scripts/spares.tcl > $(CASES_DIR)/spares_good.log 2>&1 || true
+	@good=$$(sed -n 's/^\(PASS\|FAIL\) reach: .*, \([0-9]*\) of [0-9]* sampled points beyond/\2/p' $(CASES_DIR)/spares_good.log); \
+	bad=$$(sed -n 's/^\(PASS\|FAIL\) reach: .*, \([0-9]*\) of [0-9]* sampled points beyond/\2/p' $(CASES_DIR)/missing_spare_group.log); \
+	if [ -n "$$good" ] && [ -n "$$bad" ] && [ "$$bad" -gt "$$good" ]; then \
+		echo "PASS case missing_spare_group: $$bad sampled points beyond reach against $$good on the good layout"; \
+	else \
+		echo "FAIL case missing_spare_group: points beyond reach '$$bad', on the good layout '$$good'"; echo missing_spare_group >> $(CASES_DIR)/missed; \
+	fi
+	tclsh tests/cases/missing_decap.tcl $(FINAL).def $(CASES_DIR)/missing_decap.def
+	$(call run_case,missing_decap,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/missing_decap.def $(LAYOUT_RUN) scripts/fill_check.tcl,empty_sites)
+	tclsh tests/cases/swapped_pads.tcl $(FINAL).def $(CASES_DIR)/swapped_pads.def
+	$(call run_case,swapped_pads,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/swapped_pads.def BBMUX_CHECK_DIR=$(CASES_DIR)/pads $(LAYOUT_RUN) scripts/pad_list.tcl,west side)
+	$(PYTHON_EXE) tests/cases/tm2_close_lines.py $(CASES_DIR)/tm2_close_lines.gds
+	$(call run_case,tm2_close_lines,$(PYTHON_EXE) scripts/tm2_spacing.py $(CASES_DIR)/tm2_close_lines.gds,tm2_spacing: .* 1 places )
+	BBMUX_CASE_IN=$(FINAL).odb BBMUX_CASE_OUT=$(CASES_DIR)/one_supply_pad.odb $(PNR) $(PNR_OPTIONS) tests/cases/one_supply_pad.tcl > $(CASES_DIR)/one_supply_pad.make.log 2>&1
+	@if [ ! -s $(ACTIVITY) ]; then \
+		mkdir -p $(CHECKS_DIR); \
+		$(call WORKLOAD_SIM,$(ACTIVITY)) $(FINAL).v model/bbmux_ref_pkg.sv tb/bbmux_tb.sv > $(CASES_DIR)/activity.log 2>&1 || true; \
+	fi
+	$(call run_case,one_supply_pad,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/one_supply_pad.odb BBMUX_CHECK_DIR=$(CASES_DIR)/ir BBMUX_ACTIVITY=$(ACTIVITY) $(LAYOUT_RUN) scripts/ir_report.tcl,sources VDD)
+	@if [ -f $(CASES_DIR)/missed ]; then \
+		echo "check-cases: $$(sort -u $(CASES_DIR)/missed | wc -l) cases not caught: $$(sort -u $(CASES_DIR)/missed | tr '\n' ' ')"; exit 1; \
+	fi
+	@echo "check-cases: every case was caught"
