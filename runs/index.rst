@@ -60,3 +60,13 @@ each run that decided something is linked in the last column.
      - 353 DRC (Pad.fR), 0 router
      - 732,678 standard cells
      - :doc:`r2_first_signoff`
+   * - R3
+     - 3839cda
+     - merged GDS, whole sign-off run
+     - +0.422 (sign-off)
+     - 0.00
+     - +0.083 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 744,810 standard cells
+     - :doc:`r3_bond_pads`
