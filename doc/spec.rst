@@ -704,14 +704,16 @@ mode, ``capture``, at 25 MHz without those exceptions.
      - timed as same-edge paths
 
 Spare-cell groups (NAND2, NOR2, inverter, MUX2, scan flip-flop and tie cells,
-about 116 um2) sit on a staggered grid, 250 um apart along the rows and 215 um
-between grid rows, with every other grid row shifted by 125 um. The farthest
-placeable point then lies at the centre of the circle through three
-neighbouring groups, sqrt(125^2 + 71^2) = 144 um away, inside the 150 um
-target. The 3.6 mm2 of core outside the macros holds about 66 groups, about 1%
-of the cell area. Each channel between macros also gets a group at its outer
-end. Points inside a macro are not counted, because no cell can be placed there
-and an ECO never needs a spare there.
+about 116 um2) are placed so that every placeable point lies within 150 um of
+a group. They start on a staggered grid of 280 x 230 um, and each group moves
+to the centre of the smallest circle around the row points nearest to it.
+Groups are then added where a point stays beyond 146 um and dropped where
+their neighbours cover for them, and the cells are fixed in their rows so that
+legalization leaves them in place. An open-area estimate gives about 66
+groups (1% of the cell area), but the core's edges and the ends of the SRAM
+channels and strips need more, so the chip holds about 80 groups, 1.3% of the
+cell area. Points inside a macro are not counted, because no cell can be
+placed there and an ECO never needs a spare there.
 
 Timing budgets
 --------------

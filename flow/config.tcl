@@ -64,12 +64,14 @@ set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbp
 set lockup_master sg13g2_dllrq_1
 
 # Spare cells
+# The groups are placed for a reach 4 um inside the 150 um target, because they are placed
+# against fewer points than the coverage check samples.
 set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1 sg13g2_tiehi sg13g2_tielo}
-set spare_pitch_x 250.0
-set spare_pitch_y 215.0
-set spare_inset 60.0
-set spare_reach 144.0
-set spare_crowding 0.5
+set spare_pitch_x 280.0
+set spare_pitch_y 230.0
+set spare_reach 146.0
+set spare_sample 10.0
+set spare_rounds 20
 
 # Placement
 set place_density 0.45
@@ -97,6 +99,17 @@ set meta_pin_margin 60.0
 set meta_pin_density 30
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# The pad cell on a port
+proc pad_of {port} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isPad] && [[$iterm getMTerm] getName] == "pad"} {
+            return $inst
+        }
+    }
+    error "no pad on $port"
+}
 
 proc load_stage {stage} {
     global slow_libs build_dir threads

@@ -29,16 +29,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc pad_of {port} {
-    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isPad] && [[$iterm getMTerm] getName] == "pad"} {
-            return $inst
-        }
-    }
-    error "no pad on $port"
-}
-
 proc pad_output {port} {
     return [[pad_of $port] findITerm p2c]
 }

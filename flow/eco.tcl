@@ -6,99 +6,27 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count 4
 read_db $build_dir/route/route.odb
 
-# Corners and modes
-foreach lib [concat $slow_libs $fast_libs] {
-    read_liberty $lib
-}
-set ::clock_tree_built 1
-set shift_sdc [file join [file dirname $sdc_file] bbmux_shift.sdc]
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc
+# Corners, modes and reports
+source [file join [file dirname [info script]] route_common.tcl]
+set delay_cell sg13g2_dlygate4sd3_1
 
 # Parasitics
 # Sign-off's own extraction of the last layout is used where it has run, since our extraction
 # reads the rules at their nominal values. Otherwise the routed wires are extracted here.
-set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set_extraction_rules_file $rules_file
 set spef_dir build/signoff/bbmux/parasitics
 set slow_spef $spef_dir/slow_1p08V_125C.spef
 set fast_spef $spef_dir/fast_1p32V_m40C.spef
-set signoff_rc [expr {[file exists $slow_spef] && [file exists $fast_spef]}]
-if {$signoff_rc} {
+if {[file exists $slow_spef] && [file exists $fast_spef]} {
     read_spef -name slow_rc $slow_spef
     read_spef -name fast_rc $fast_spef
-    define_scene slow -mode func -liberty $slow_libs -spef slow_rc
-    define_scene fast -mode func -liberty $fast_libs -spef fast_rc
-    define_scene shift_slow -mode shift -liberty $slow_libs -spef slow_rc
-    define_scene shift_fast -mode shift -liberty $fast_libs -spef fast_rc
+    define_scenes slow_rc fast_rc
+    puts "eco: parasitics from sign-off, $spef_dir"
 } else {
-    define_scene slow -mode func -liberty $slow_libs
-    define_scene fast -mode func -liberty $fast_libs
-    define_scene shift_slow -mode shift -liberty $slow_libs
-    define_scene shift_fast -mode shift -liberty $fast_libs
-}
-foreach mode {shift func} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-if {!$signoff_rc} {
+    define_scenes
     extract_parasitics -ext_model_file $rules_file -for_timing
+    puts "eco: parasitics from our own extraction"
 }
-puts "eco: parasitics from [expr {$signoff_rc ? "sign-off, $spef_dir" : "our own extraction"}]"
-
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layer_min-$signal_layer_max
-set block [ord::get_db_block]
-set hold_margin 0.1
-set delay_cell sg13g2_dlygate4sd3_1
-set diode sg13g2_antennanp
-
-proc pad_of {port} {
-    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isPad] && [[$iterm getMTerm] getName] == "pad"} {
-            return $inst
-        }
-    }
-    error "no pad on $port"
-}
-
-# Late arrival of clk at its registers and SRAM pins, from its pad, and the spread of the SRAM
-# and output port pins against the mean
-proc report_clk {tag} {
-    set start [get_property [get_pins "[[pad_of clk] getName]/pad"] arrival_max_rise]
-    set sram {}
-    set port {}
-    set all {}
-    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        set value [expr {[get_property $pin arrival_max_rise] - $start}]
-        lappend all $value
-        if {[string match *u_sram.u_macro/* [get_full_name $pin]]} {
-            lappend sram $value
-        } elseif {[string match u_core.u_out_port.out_* [get_full_name $pin]]} {
-            lappend port $value
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-    set all [lsort -real $all]
-    set sram [lsort -real $sram]
-    set port [lsort -real $port]
-    puts [format "$tag: clk %.3f to %.3f ns from the pad, skew %.3f, SRAM pins %+.3f to %+.3f, output port %+.3f to %+.3f from the mean" \
-        [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}] \
-        [expr {[lindex $sram 0] - $mean}] [expr {[lindex $sram end] - $mean}] \
-        [expr {[lindex $port 0] - $mean}] [expr {[lindex $port end] - $mean}]]
-}
-
-proc report_slack {title} {
-    puts "eco: $title"
-    foreach scene {slow fast shift_slow shift_fast} {
-        report_checks -path_delay max -scenes $scene -format slack_only
-        report_checks -path_delay min -scenes $scene -format slack_only
-    }
-    report_tns
-    report_tns -min
-}
-report_slack "routed"
+report_slack eco "routed"
 
 # The pins of every signal net and the place of every cell, to find what the round changes
 proc net_pins {} {
@@ -133,7 +61,7 @@ set pins_before [net_pins]
 set places_before [cell_places]
 
 # Repair on the extracted wires
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 
@@ -212,16 +140,64 @@ foreach name $touched {
     }
 }
 puts "eco: [llength $moved] cells new, resized or moved, $markers signal nets at DRC markers, [llength $touched] nets rerouted"
-global_route -end_incremental
 
-# Decap, detailed route, antennas and filler, as in routing
-filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap ahead of detailed routing
+# Metal1 that the old routes left over a former filler keeps decap out of a few of the gaps that
+# the round opens. The nets of the cells beside those gaps are rerouted too, and a second pass
+# puts decap in them.
+insert_decap eco
+set decap_width [[[ord::get_db] findMaster sg13g2_decap_4] getWidth]
+array set row_cells {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
+    if {[string match CORE* [[$inst getMaster] getType]]} {
+        set box [$inst getBBox]
+        lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax] $inst]
     }
 }
-global_connect
+set gaps {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set position [$box xMin]
+    set left NULL
+    set cells [expr {[info exists row_cells([$box yMin])] ? $row_cells([$box yMin]) : {}}]
+    foreach cell [lsort -integer -index 0 $cells] {
+        lassign $cell x1 x2 inst
+        if {$x2 <= [$box xMin] || $x1 >= [$box xMax]} {
+            continue
+        }
+        if {$x1 - $position >= $decap_width} {
+            lappend gaps [list $left $inst]
+        }
+        set position [expr {max($position, $x2)}]
+        set left $inst
+    }
+    if {[$box xMax] - $position >= $decap_width} {
+        lappend gaps [list $left NULL]
+    }
+}
+
+set beside {}
+foreach gap $gaps {
+    foreach inst $gap {
+        if {$inst == "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend beside [$net getName]
+            }
+        }
+    }
+}
+puts "eco: [llength $gaps] gaps without decap, [llength $beside] nets beside them rerouted"
+if {[llength $gaps] > 0} {
+    insert_decap eco
+}
+global_route -end_incremental
+
+# Detailed route, antennas and filler, as in routing
 file mkdir $build_dir/eco
 detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
 if {[check_antennas] > 0} {
@@ -230,16 +206,9 @@ if {[check_antennas] > 0} {
     check_antennas
 }
 puts "eco: [detailed_route_num_drvs] violations after detailed routing"
-filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+insert_filler
 
 save_stage eco
 
 extract_parasitics -ext_model_file $rules_file -for_timing
-report_slack "after the round, our own extraction"
-set_mode func
-report_clk eco
-report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 3
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
-report_design_area
+report_extracted eco "after the round, our own extraction"

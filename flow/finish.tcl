@@ -10,24 +10,12 @@ set block [ord::get_db_block]
 # Fillers
 # Decap went in before detailed routing. Only plain fillers are added here, for gaps that an
 # ECO left, because decap next to routed Metal1 breaks the kit's M1.b spacing.
-# Placement blockages only steered the placer, and the fillers go under them too.
-foreach blockage [$block getBlockages] {
-    odb::dbBlockage_destroy $blockage
-}
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement -prefix FILLER_ $fill_masters
 check_placement
 
-# Supplies of every cell, the fillers included
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
-add_global_connection -net VDD -pin_pattern {^vdd$} -power
-add_global_connection -net VSS -pin_pattern {^vss$} -ground
-add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+# Supplies of every cell, the fillers included, by the connections that the power grid stage
+# keeps in the database
 global_connect
 
 set unconnected 0

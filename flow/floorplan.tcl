@@ -104,7 +104,7 @@ foreach kind [array names supply_master] {
     set supply_pads($kind) [lsort -dictionary $names]
 }
 
-proc pad_of {entry} {
+proc ring_pad {entry} {
     global supply_pads
     if {[info exists supply_pads($entry)]} {
         if {[llength $supply_pads($entry)] == 0} {
@@ -129,7 +129,7 @@ proc pad_of {entry} {
 foreach side {west east north south} {
     set pads($side) {}
     foreach entry [set $side] {
-        lappend pads($side) [pad_of $entry]
+        lappend pads($side) [ring_pad $entry]
     }
 }
 foreach kind [array names supply_pads] {

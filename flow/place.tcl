@@ -437,172 +437,441 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "scan: $lockups lockup latches"
 
-# Spare groups on a staggered grid, and one at the outer end of each SRAM channel
+# Spare groups
+# Every placeable point must lie within spare_reach of a group's centre. The groups start on a
+# staggered grid and each moves to the centre of the smallest circle around the points nearest to
+# it. A group is added at the farthest point while any is out of reach, and dropped while the
+# others can take over its points. The cells are fixed on the rows, because legalization would
+# otherwise push them out of the placement regions, by up to 500 um.
 set row_boxes {}
+array set bottoms {}
+array set tops {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc in_rows {x y} {
-    foreach box $::row_boxes {
-        lassign $box x1 y1 x2 y2
-        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-            return 1
-        }
-    }
-    return 0
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    lappend row_boxes [list $x1 $y1 $x2 $y2]
+    set bottoms($x1,$x2,$y1) $row
+    set tops($x1,$x2,$y2) $row
 }
 
-# Outer ends of the channels between the SRAMs of each row
-set points {}
+# Stacks of rows of one width, each {x1 y1 x2 y2}
+set stacks {}
+foreach box $row_boxes {
+    lassign $box x1 y1 x2 y2
+    if {[info exists tops($x1,$x2,$y1)]} {
+        continue
+    }
+    while {[info exists bottoms($x1,$x2,$y2)]} {
+        set y2 [[$bottoms($x1,$x2,$y2) getBBox] yMax]
+    }
+    lappend stacks [list $x1 $y1 $x2 $y2]
+}
+
+# Where groups can stand: the stacks less the placement blockages that legalization keeps cells
+# out of, which are all but the soft ones, widened to whole rows and sites
 set core [$block getCoreArea]
-set packet_master [$db findMaster [lindex $sram_masters 0]]
-set packet_boxes {}
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] == $packet_master} {
-        lappend packet_boxes [$inst getBBox]
+set row_height [expr {[lindex $row_boxes 0 3] - [lindex $row_boxes 0 1]}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set areas $stacks
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
     }
-}
-set end_margin [expr {round(($macro_halo + 5.0) * $dbu)}]
-foreach a $packet_boxes {
-    foreach b $packet_boxes {
-        set gap [expr {[$b xMin] - [$a xMax]}]
-        if {[$a yMin] == [$b yMin] && $gap > 0 && $gap < 2 * round($sram_channel * $dbu)} {
-            set x [expr {([$a xMax] + [$b xMin]) / 2}]
-            if {[$a yMax] == [$core yMax]} {
-                lappend points [list $x [expr {[$core yMax] - $end_margin}]]
-            } else {
-                lappend points [list $x [expr {[$core yMin] + $end_margin}]]
-            }
-        }
-    }
-}
-
-# The grid is spread between insets from the core edges, so that the edges and corners are covered as well
-# as the inside. Odd rows sit halfway between the columns of even rows and also keep both end points.
-set inset [expr {round($spare_inset * $dbu)}]
-set span_x [expr {[$core dx] - 2 * $inset}]
-set span_y [expr {[$core dy] - 2 * $inset}]
-set steps_x [expr {int(ceil($span_x / ($spare_pitch_x * $dbu)))}]
-set steps_y [expr {int(ceil($span_y / ($spare_pitch_y * $dbu)))}]
-set pitch_x [expr {$span_x / double($steps_x)}]
-set pitch_y [expr {$span_y / double($steps_y)}]
-for {set row 0} {$row <= $steps_y} {incr row} {
-    set y [expr {round([$core yMin] + $inset + $row * $pitch_y)}]
-    set columns {}
-    for {set column 0} {$column <= $steps_x} {incr column} {
-        if {$row % 2 == 0} {
-            lappend columns [expr {round([$core xMin] + $inset + $column * $pitch_x)}]
-        } elseif {$column < $steps_x} {
-            lappend columns [expr {round([$core xMin] + $inset + ($column + 0.5) * $pitch_x)}]
-        }
-    }
-    if {$row % 2} {
-        set columns [concat [list [expr {[$core xMin] + $inset}]] $columns [list [expr {[$core xMax] - $inset}]]]
-    }
-    foreach x $columns {
-        # A point over a macro moves to the nearest row within half a pitch each way, else it is dropped.
-        set best {}
-        set best_distance 1e12
-        foreach box $row_boxes {
-            lassign $box x1 y1 x2 y2
-            set near_x [expr {min(max($x, $x1), $x2 - 1)}]
-            set near_y [expr {min(max($y, $y1), $y2 - 1)}]
-            set distance [expr {hypot($near_x - $x, $near_y - $y)}]
-            if {$distance < $best_distance && abs($near_x - $x) <= $pitch_x / 2 && abs($near_y - $y) <= $pitch_y / 2} {
-                set best [list $near_x $near_y]
-                set best_distance $distance
-            }
-        }
-        if {$best == {}} {
+    set box [$blockage getBBox]
+    set bx1 [expr {[$core xMin] + (([$box xMin] - [$core xMin]) / $site_width) * $site_width}]
+    set bx2 [expr {[$core xMin] + (([$box xMax] - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set by1 [expr {[$core yMin] + (([$box yMin] - [$core yMin]) / $row_height) * $row_height}]
+    set by2 [expr {[$core yMin] + (([$box yMax] - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+    set pieces {}
+    foreach area $areas {
+        lassign $area x1 y1 x2 y2
+        if {$bx1 >= $x2 || $bx2 <= $x1 || $by1 >= $y2 || $by2 <= $y1} {
+            lappend pieces $area
             continue
         }
-
-        # Points that land beside a group already placed are dropped.
-        set crowded 0
-        foreach point $points {
-            if {hypot([lindex $point 0] - [lindex $best 0], [lindex $point 1] - [lindex $best 1]) < $pitch_x * $spare_crowding} {
-                set crowded 1
-            }
+        if {$by1 > $y1} {
+            lappend pieces [list $x1 $y1 $x2 $by1]
         }
-        if {!$crowded} {
-            lappend points $best
+        if {$by2 < $y2} {
+            lappend pieces [list $x1 $by2 $x2 $y2]
+        }
+        if {$bx1 > $x1} {
+            lappend pieces [list $x1 [expr {max($y1, $by1)}] $bx1 [expr {min($y2, $by2)}]]
+        }
+        if {$bx2 < $x2} {
+            lappend pieces [list $bx2 [expr {max($y1, $by1)}] $x2 [expr {min($y2, $by2)}]]
+        }
+    }
+    set areas $pieces
+}
+
+# Points to reach: both edges of every third row and of the rows ending a stack, every
+# spare_sample along the row and at its ends
+set step [um $spare_sample]
+set samples {}
+array set seen {}
+foreach box $row_boxes {
+    lassign $box x1 y1 x2 y2
+    set index [expr {round(double($y1 - [$core yMin]) / ($y2 - $y1))}]
+    set edges {}
+    if {$index % 3 == 0 || ![info exists tops($x1,$x2,$y1)]} {
+        lappend edges $y1
+    }
+    if {$index % 3 == 2 || ![info exists bottoms($x1,$x2,$y2)]} {
+        lappend edges $y2
+    }
+    foreach y $edges {
+        for {set x $x1} {$x < $x2 + $step} {incr x $step} {
+            set x [expr {min($x, $x2)}]
+            if {![info exists seen($x,$y)]} {
+                set seen($x,$y) 1
+                lappend samples [list $x $y]
+            }
         }
     }
 }
+array unset seen
 
-# Sites still too far from a group get one of their own, the farthest first
-set reach [expr {$spare_reach * $dbu}]
-set sample [expr {round(20.0 * $dbu)}]
-set sites {}
-for {set x [expr {[$core xMin] + $sample / 2}]} {$x < [$core xMax]} {incr x $sample} {
-    for {set y [expr {[$core yMin] + $sample / 2}]} {$y < [$core yMax]} {incr y $sample} {
-        if {[in_rows $x $y]} {
-            set nearest 1e12
-            foreach point $points {
-                set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
-            }
-            lappend sites [list $x $y $nearest]
-        }
-    }
+# Cells of a group, widest first, and the width of them in one row
+set spare_cells {}
+set spare_width 0
+foreach master $spare_masters {
+    set width [[$db findMaster $master] getWidth]
+    lappend spare_cells [list $master $width]
+    incr spare_width $width
 }
-# Each new group goes where, within reach of the worst site, it covers the most sites still uncovered.
-set added 0
-while {1} {
-    set worst [lindex [lsort -real -decreasing -index 2 $sites] 0]
-    if {[lindex $worst 2] <= $reach} {
-        break
-    }
-    lassign $worst wx wy
-    set open {}
-    set candidates {}
-    foreach site $sites {
-        lassign $site sx sy nearest
-        set distance [expr {hypot($sx - $wx, $sy - $wy)}]
-        if {$nearest > $reach && $distance <= 2 * $reach} {
-            lappend open [list $sx $sy]
-        }
-        if {$distance <= $reach} {
-            lappend candidates [list $sx $sy]
-        }
-    }
-    set best_count -1
-    foreach candidate $candidates {
-        lassign $candidate cx cy
-        set count 0
-        foreach site $open {
-            if {hypot([lindex $site 0] - $cx, [lindex $site 1] - $cy) <= $reach} {
-                incr count
-            }
-        }
-        if {$count > $best_count} {
-            set best_count $count
-            lassign $candidate x y
-        }
-    }
-    lappend points [list $x $y]
-    incr added
-    set updated {}
-    foreach site $sites {
-        lassign $site sx sy nearest
-        lappend updated [list $sx $sy [expr {min($nearest, hypot($sx - $x, $sy - $y))}]]
-    }
-    set sites $updated
-}
-puts [format "spare: %d groups, %d of them added where the grid left sites over %.0f um away" \
-    [llength $points] $added $spare_reach]
+set spare_cells [lsort -integer -decreasing -index 1 $spare_cells]
 
-set group 0
-foreach point $points {
+# Nearest point of an area where a group can stand, centred in the area where it is narrower
+# than the group
+proc spot_near {x y} {
+    global areas spare_width site_width
+    set best {}
+    set best_distance 1e18
+    foreach area $areas {
+        lassign $area x1 y1 x2 y2
+        set margin [expr {min($spare_width / 2 + $site_width, ($x2 - $x1) / 2)}]
+        set near_x [expr {round(min(max($x, $x1 + $margin), $x2 - $margin))}]
+        set near_y [expr {round(min(max($y, $y1), $y2 - 1))}]
+        set distance [expr {hypot($near_x - $x, $near_y - $y)}]
+        if {$distance < $best_distance} {
+            set best [list $near_x $near_y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Smallest circle around a few points, as {x y radius}
+proc circle_of_two {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [list [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}] [expr {hypot($ax - $bx, $ay - $by) / 2.0}]]
+}
+
+proc circle_of_three {a b c} {
+    lassign $a ax ay
+    lassign $b bx by
+    lassign $c cx cy
+    set d [expr {2.0 * ($ax * ($by - $cy) + $bx * ($cy - $ay) + $cx * ($ay - $by))}]
+    if {$d == 0} {
+        set circles [list [circle_of_two $a $b] [circle_of_two $a $c] [circle_of_two $b $c]]
+        return [lindex [lsort -real -decreasing -index 2 $circles] 0]
+    }
+    set a2 [expr {$ax * $ax + $ay * $ay}]
+    set b2 [expr {$bx * $bx + $by * $by}]
+    set c2 [expr {$cx * $cx + $cy * $cy}]
+    set ux [expr {($a2 * ($by - $cy) + $b2 * ($cy - $ay) + $c2 * ($ay - $by)) / $d}]
+    set uy [expr {($a2 * ($cx - $bx) + $b2 * ($ax - $cx) + $c2 * ($bx - $ax)) / $d}]
+    return [list $ux $uy [expr {hypot($ux - $ax, $uy - $ay)}]]
+}
+
+proc outside {circle point} {
+    lassign $circle cx cy radius
     lassign $point x y
+    return [expr {hypot($x - $cx, $y - $cy) > $radius + 1e-6}]
+}
+
+proc enclosing_circle {points} {
+    set circle [list {*}[lindex $points 0] 0.0]
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        set p [lindex $points $i]
+        if {![outside $circle $p]} {
+            continue
+        }
+        set circle [list {*}$p 0.0]
+        for {set j 0} {$j < $i} {incr j} {
+            set q [lindex $points $j]
+            if {![outside $circle $q]} {
+                continue
+            }
+            set circle [circle_of_two $p $q]
+            for {set k 0} {$k < $j} {incr k} {
+                set r [lindex $points $k]
+                if {[outside $circle $r]} {
+                    set circle [circle_of_three $p $q $r]
+                }
+            }
+        }
+    }
+    return $circle
+}
+
+# Convex hull, which holds the points that set the circle
+proc hull_of {points} {
+    set points [lsort -integer -index 0 [lsort -integer -index 1 $points]]
+    if {[llength $points] < 3} {
+        return $points
+    }
+    set hull {}
+    foreach pass [list $points [lreverse $points]] {
+        set chain {}
+        foreach p $pass {
+            while {[llength $chain] >= 2} {
+                lassign [lindex $chain end-1] ox oy
+                lassign [lindex $chain end] ax ay
+                lassign $p bx by
+                if {($ax - $ox) * ($by - $oy) - ($ay - $oy) * ($bx - $ox) > 0} {
+                    break
+                }
+                set chain [lrange $chain 0 end-1]
+            }
+            lappend chain $p
+        }
+        lappend hull {*}[lrange $chain 0 end-1]
+    }
+    return $hull
+}
+
+# Nearest of some groups to a point, and the distances to it and to the next nearest
+proc nearest_two {groups indices x y} {
+    set best -1
+    set best_distance 1e18
+    set second_distance 1e18
+    foreach index $indices {
+        lassign [lindex $groups $index] gx gy
+        set distance [expr {hypot($x - $gx, $y - $gy)}]
+        if {$distance < $best_distance} {
+            set second_distance $best_distance
+            set best $index
+            set best_distance $distance
+        } elseif {$distance < $second_distance} {
+            set second_distance $distance
+        }
+    }
+    return [list $best $best_distance $second_distance]
+}
+
+# Nearest group of every sample; groups are kept in buckets as wide as twice the reach, and all
+# are searched only for a sample that the nine buckets around it do not serve.
+proc assign {groups} {
+    global samples bucket
+    array set buckets {}
+    set all {}
+    set index 0
+    foreach group $groups {
+        lassign $group x y
+        lappend buckets([expr {$x / $bucket}],[expr {$y / $bucket}]) $index
+        lappend all $index
+        incr index
+    }
+    set nearest {}
+    foreach sample $samples {
+        lassign $sample x y
+        set column [expr {$x / $bucket}]
+        set row [expr {$y / $bucket}]
+        set indices {}
+        foreach key [list [expr {$column - 1}],[expr {$row - 1}] $column,[expr {$row - 1}] [expr {$column + 1}],[expr {$row - 1}] \
+            [expr {$column - 1}],$row $column,$row [expr {$column + 1}],$row \
+            [expr {$column - 1}],[expr {$row + 1}] $column,[expr {$row + 1}] [expr {$column + 1}],[expr {$row + 1}]] {
+            if {[info exists buckets($key)]} {
+                lappend indices {*}$buckets($key)
+            }
+        }
+        set entry [nearest_two $groups $indices $x $y]
+        if {[lindex $entry 2] > $bucket} {
+            set entry [nearest_two $groups $all $x $y]
+        }
+        lappend nearest $entry
+    }
+    return $nearest
+}
+
+proc farthest {nearest} {
+    global samples
+    set worst 0
+    set worst_at {}
+    foreach entry $nearest sample $samples {
+        if {[lindex $entry 1] > $worst} {
+            set worst [lindex $entry 1]
+            set worst_at $sample
+        }
+    }
+    return [list $worst $worst_at]
+}
+
+# Each group to the centre of its points, for a number of rounds; the best layout is kept.
+proc relax {groups rounds} {
+    set best_groups $groups
+    set best_worst 1e18
+    for {set round 0} {$round < $rounds} {incr round} {
+        set nearest [assign $groups]
+        set worst [lindex [farthest $nearest] 0]
+        if {$worst < $best_worst} {
+            set best_worst $worst
+            set best_groups $groups
+        }
+        array unset members
+        array set members {}
+        foreach entry $nearest sample $::samples {
+            lappend members([lindex $entry 0]) $sample
+        }
+        set moved {}
+        set index 0
+        foreach group $groups {
+            if {[info exists members($index)]} {
+                lassign [enclosing_circle [hull_of $members($index)]] cx cy
+                set group [spot_near $cx $cy]
+            }
+            lappend moved $group
+            incr index
+        }
+        if {$moved == $groups} {
+            break
+        }
+        set groups $moved
+    }
+    return [list $best_groups $best_worst]
+}
+
+set bucket [expr {round(2 * $spare_reach * $dbu)}]
+set reach [expr {$spare_reach * $dbu}]
+
+# Staggered grid over the core, each point moved to the nearest spot within half a pitch
+set pitch_x [expr {$spare_pitch_x * $dbu}]
+set pitch_y [expr {$spare_pitch_y * $dbu}]
+set grid_rows [expr {int(ceil([$core dy] / $pitch_y))}]
+set grid_columns [expr {int(ceil([$core dx] / $pitch_x))}]
+set pitch_x [expr {[$core dx] / double($grid_columns)}]
+set pitch_y [expr {[$core dy] / double($grid_rows)}]
+set groups {}
+for {set row 0} {$row < $grid_rows} {incr row} {
+    set y [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]
+    for {set column 0} {$column <= $grid_columns} {incr column} {
+        set x [expr {[$core xMin] + ($column + ($row % 2 ? 0.0 : 0.5)) * $pitch_x}]
+        if {$x > [$core xMax]} {
+            continue
+        }
+        set spot [spot_near $x $y]
+        if {abs([lindex $spot 0] - $x) <= $pitch_x / 2 && abs([lindex $spot 1] - $y) <= $pitch_y / 2} {
+            lappend groups $spot
+        }
+    }
+}
+set grid_groups [llength $groups]
+
+lassign [relax $groups $spare_rounds] groups worst
+while {$worst > $reach} {
+    if {[llength $groups] > 2 * $grid_groups} {
+        error "spare: [llength $groups] groups and still a point [expr {$worst / $dbu}] um from the nearest"
+    }
+    lappend groups [spot_near {*}[lindex [farthest [assign $groups]] 1]]
+    lassign [relax $groups $spare_rounds] groups worst
+}
+set added [expr {[llength $groups] - $grid_groups}]
+
+# Groups whose points the others can take over are dropped, those with the nearest stand-ins first.
+set dropped 0
+set failures 0
+while {$failures < 3} {
+    array unset cover
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set cover($index) 0
+    }
+    foreach entry [assign $groups] {
+        lassign $entry index distance second
+        set cover($index) [expr {max($cover($index), $second)}]
+    }
+    set order {}
+    foreach index [array names cover] {
+        lappend order [list $index $cover($index)]
+    }
+    set candidate [lindex [lsort -real -index 1 [lsort -integer -index 0 $order]] $failures 0]
+    lassign [relax [lreplace $groups $candidate $candidate] $spare_rounds] trial trial_worst
+    if {$trial_worst <= $reach} {
+        set groups $trial
+        set worst $trial_worst
+        incr dropped
+        set failures 0
+    } else {
+        incr failures
+    }
+}
+puts [format "spare: %d groups, %d added to the grid and %d dropped, farthest sampled point %.1f um away" \
+    [llength $groups] $added $dropped [expr {$worst / $dbu}]]
+
+# Cells of each group side by side from its spot, widest first, spilling into the rows next to it
+# in its stack
+array set taken {}
+set centres {}
+set group 0
+foreach spot $groups {
+    lassign $spot x y
+    set home {}
+    foreach box $row_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y < $y2} {
+            set home $box
+        }
+    }
+    lassign $home x1 y1 x2 y2
+    set rows [list $bottoms($x1,$x2,$y1)]
+    for {set offset 1} {$offset <= 2} {incr offset} {
+        set above [expr {$y1 + $offset * ($y2 - $y1)}]
+        set below [expr {$y1 - $offset * ($y2 - $y1)}]
+        if {[info exists bottoms($x1,$x2,$above)]} {
+            lappend rows $bottoms($x1,$x2,$above)
+        }
+        if {[info exists bottoms($x1,$x2,$below)]} {
+            lappend rows $bottoms($x1,$x2,$below)
+        }
+    }
+    set row_count [expr {int(ceil(double($spare_width) / ($x2 - $x1 - 2 * $site_width)))}]
+    set line_width [expr {max(int(ceil(double($spare_width) / $row_count / $site_width)) * $site_width,
+        [lindex $spare_cells 0 1])}]
+    set left [expr {$x1 + (($x - $line_width / 2 - $x1) / $site_width) * $site_width}]
+    set left [expr {min(max($left, $x1), $x2 - $line_width)}]
+
     set prefix "spare_$group"
+    set xs {}
+    set ys {}
     set low [odb::dbNet_create $block "${prefix}_low"]
     set high [odb::dbNet_create $block "${prefix}_high"]
-    foreach master $spare_masters {
-        set cell [regsub {^sg13g2_} $master {}]
-        set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_$cell"]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+    set line 0
+    set used 0
+    foreach cell $spare_cells {
+        lassign $cell master width
+        if {$used > 0 && $used + $width > $line_width} {
+            incr line
+            set used 0
+        }
+        set row [lindex $rows $line]
+        set row_y [[$row getBBox] yMin]
+        set cell_x [expr {$left + $used}]
+        for {set site $cell_x} {$site < $cell_x + $width} {incr site $site_width} {
+            if {[info exists taken($site,$row_y)]} {
+                error "spare group $group overlaps another at ([expr {$site / double($dbu)}], [expr {$row_y / double($dbu)}])"
+            }
+            set taken($site,$row_y) 1
+        }
+        set name [regsub {^sg13g2_} $master {}]
+        set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_$name"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $cell_x $row_y
+        $inst setPlacementStatus FIRM
+        incr used $width
+        lappend xs $cell_x [expr {$cell_x + $width}]
+        lappend ys $row_y [[$row getBBox] yMax]
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {[$iterm isOutputSignal]} {
@@ -622,8 +891,22 @@ foreach point $points {
             $inst setDoNotTouch 1
         }
     }
+    lappend centres [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
     incr group
 }
+
+# Reach of the groups as placed, from both edges of every row every 5 um
+set samples {}
+foreach box $row_boxes {
+    lassign $box x1 y1 x2 y2
+    foreach y [list $y1 $y2] {
+        for {set x $x1} {$x < $x2 + [um 5]} {incr x [um 5]} {
+            lappend samples [list [expr {min($x, $x2)}] $y]
+        }
+    }
+}
+puts [format "spare: farthest row point %.1f um from a group as placed" [expr {[lindex [farthest [assign $centres]] 0] / $dbu}]]
 
 global_connect
 
