@@ -78,6 +78,9 @@ foreach end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin - 
 }
 puts "eco: $mended hold ends mended by hand"
 
+# Hold buffers and delay cells come after the design repair, so their slew is repaired once more
+repair_design -slew_margin 10
+
 # Only new and resized cells move in legalization.
 set locked {}
 set places_now [cell_places]

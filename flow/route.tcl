@@ -34,6 +34,9 @@ report_slack route "global route"
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers come after the design repair, so their slew is repaired once more
+repair_design -slew_margin 10
 detailed_placement
 check_placement
 file delete $build_dir/route/congestion.rpt
