@@ -109,9 +109,12 @@ testbench ``bbmux_tb`` selected with ``+test=NAME``.
        210 um square grid kept only 1.5 um of margin at 1.27% of cell area,
        and leaving out macro interiors had no reason given.
      - moderate
-     - A staggered grid of about 250 x 215 um (about 66 groups, 1%), a group
-       at the outer end of each channel, and macro interiors left out because
-       no cell can be placed there.
+     - Groups start on a staggered grid of 280 x 230 um, move to the centre
+       of their nearest row points, and are added or dropped until every
+       placeable point is within 146 um. The core edges and channel ends need
+       about 80 groups (1.3% of the cell area) rather than the 66 of an
+       open-area estimate. Macro interiors are left out because no cell can be
+       placed there.
      - The spare-cell coverage script on the final layout, which must also
        fail on a layout with one group removed.
    * - R10
@@ -182,7 +185,11 @@ testbench ``bbmux_tb`` selected with ``+test=NAME``.
      - moderate
      - Planned, not yet done: a fourth timing mode, ``capture``, at 25 MHz
        without the asynchronous exceptions. No constraints for it exist yet,
-       so the capture cycle is still untimed.
+       so the capture cycle is still untimed. A trial on the layout of run R2,
+       with ``scan_en`` left free in the shift constraints, read a hold slack
+       of -1.48 ns (ports at 0 ns of minimum input delay and SRAM inputs) and
+       6,715 scan-enable pins without a constraint, so the mode needs its own
+       port budgets and hold repair in the flow.
      - None yet; open in the README.
    * - S4
      - The input-port reset could be released during BIST, so packets entered

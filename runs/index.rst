@@ -70,3 +70,13 @@ each run that decided something is linked in the last column.
      - 0 DRC, 0 router
      - 744,810 standard cells
      - :doc:`r3_bond_pads`
+   * - R4
+     - c00a8cc
+     - merged GDS, whole sign-off run, own checks
+     - +0.836 (sign-off)
+     - 0.00
+     - +0.084 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 730,810 standard cells
+     - :doc:`r4_checks_wired`
