@@ -67,7 +67,10 @@
       "+test=sched_turn",
       "+test=overflow",
       "+test=input_errors",
-      "+test=iscr_wrap"
+      "+test=iscr_wrap",
+      "+test=keys",
+      "+test=fifo_full",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",
