@@ -80,3 +80,13 @@ each run that decided something is linked in the last column.
      - 0 DRC, 0 router
      - 730,810 standard cells
      - :doc:`r4_checks_wired`
+   * - R5
+     - a1af0f6
+     - clean checkout to merged GDS, whole sign-off run, own checks, recorded
+     - +0.861 (sign-off)
+     - 0.00
+     - +0.078 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 730,811 standard cells
+     - :doc:`r5_clean_rebuild`

@@ -21,51 +21,71 @@ integration. The runs and their records are in [runs/](runs/index.rst).
 
 ## Status
 
-**Not signed off.** The whole `signoff run` on the merged GDS of commit
-8a4bd4d (run R2 in runs/, RTL of 3281fdc) ended SIGNOFF FAIL: 25 checks
-passed, and routing, drc, lvs, record and electrical missed on the items in
-[signoff/pending](signoff/pending). The RTL is frozen at 3281fdc; after it,
-an RTL change needs a reason from a report, a review or a failing test.
-The outline at freeze: core 3497.76 x 1598.94 um, die 4238 x 2544 um, from
-52% utilization of the scan-inserted netlist.
+**Not signed off.** `make signoff` on a clean checkout of commit a1af0f6
+(run R5 in runs/, RTL of 3281fdc) rebuilt the chip to the merged GDS and ran
+the whole `signoff run` in the func, shift and bist modes at the three
+corners, then the project's own checks. Sign-off passed 28 checks, and
+`electrical` stayed open on the one row in [signoff/pending](signoff/pending)
+(spi_miso's load). Every own check passed. The figures are recorded in
+`runs/signoff.csv` from that run. The RTL is frozen at 3281fdc; after it, an
+RTL change needs a reason from a report, a review or a failing test. The
+outline at freeze: core 3497.76 x 1598.94 um at 52% utilization of the
+scan-inserted netlist. The die is 4252 x 2558 um since the bond pads gained
+their 7 um exit bridge (R3).
 
-| Target (specification) | Limit | Measured (R2) |
+| Target (specification) | Limit | Measured (R5 unless named) |
 |---|---|---|
-| core clock, slow corner, 5% OCV, 0.3 ns setup uncertainty | 9.708 ns | setup slack +0.755 ns, hold slack +0.092 ns, every mode and corner |
+| core clock, slow corner, 5% OCV, 0.3 ns setup uncertainty | 9.708 ns | setup slack +0.861 ns, hold slack +0.078 ns, every mode and corner |
 | frame interval, back-to-back frames | 3,637 `out_clk` cycles | 3,637 (bench, `+test=workload`) |
-| clock insertion from the pad / skew over every sink | 3.5 ns / 0.6 ns | 2.61 to 3.07 ns, skew 0.46 ns (flow report of the clk tree); sign-off's latency figure 2.84 ns; the project's own check was not run |
-| static IR drop per rail at the workload, six core pad pairs | 1.6% (2% at 1.25x) | VDD 0.087%, VSS 0.056% at 30.1 mW; BIST case not run |
-| starting utilization | 52% | 52.04% at the floorplan |
-| placed standard cells | about 31,000 | 39,886 after the tree and repair (30,744 at the trial placement, on which LANES = 8 was set) |
-| router markers, antennas, DRC, LVS | none | router 0, antennas 0, DRC 353 (Pad.fR at the bond pads), LVS one bond-pad view fault |
-| testbench on RTL and both netlists, coverage, mutants | pass, runs under 40 s together | bench 9 runs pass in 27 s of simulation, gate-level 18 of 18, lines 99.85%, branches 99.39%, mutants 28/30 and 16/20 |
+| clk insertion from the pad / skew over every sink, slow corner | 3.5 ns / 0.6 ns | 2.902 ns / 0.442 ns over 5,750 sinks (own check) |
+| static IR drop per rail | 1.6% at the workload (2% at 1.25 times) | sign-off 0.095% VDD, 0.069% VSS at 30.1 mW; own check at 1.25 times 0.12%, with BIST on an SRAM row 0.31% |
+| starting utilization | 52% | 52.00% |
+| spare groups near 1% of cell area, one within 150 um of any core point | | 81 groups, 1.29%, farthest point 148.0 um |
+| decap in every free site it fits, filler elsewhere | | no filler run that fits a decap, no empty site |
+| placed standard cells | about 31,000 | 39,830 after the tree and repair (30,744 at the trial placement, on which LANES = 8 was set) |
+| router markers, antennas, DRC, LVS | none | 0, 0, 0, clean |
+| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 30.6 s of simulation, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (`make bench` at efab220); gate level 18 of 18 in R5 with the nine runs of that bench |
+
+`make check-cases` on R5's layout caught every bad input (a broken scan
+chain, a late SRAM clock, a missing macro, a missing spare group, a missing
+decap, swapped pads, close TopMetal2 lines, one supply pad). The pad list,
+spare-cell map and IR report of R5 are in
+[runs/signoff/](runs/signoff/), and the spare map's picture is
+[runs/spare_map.png](runs/spare_map.png).
 
 ## Open
 
-- The bond pads: ports on TopMetal2 (`routing:top_layer`), no exit metal
-  (`drc:rule/Pad.fR_*`) and a borrowed bond-pad view that does not match its
-  layout (`lvs`). One fix serves all three: a bond-pad view of our own, set
-  7 um out from its cell.
-- spi_miso's 10.25 pF load lies beyond the tri-state pad's tables.
-- `runs/signoff.csv` is not recorded yet.
-- The project's own scripts are not yet run by `make signoff`. Run by hand on
-  an earlier routed database (the route of 15:20 at commit 61d380d, not R2's),
-  with each also seen to fail on its case in tests/cases: pad list, scan
-  shift through all four chains (1627/1627/1626/1626 flops), TopMetal2
-  spacing, clock insertion (3.31 ns) and IR drop at 1.25x with BIST on a row
-  (0.31%) passed; clock skew over every sink failed at 0.619 ns (limit 0.6),
-  spare cells failed (1.71% of cell area, and the core's southwest corner
-  463 um from a group), and decap was missing in 188 filler runs under the
-  placement blockages by the metadata SRAMs. These are open.
-- Placed cells are 29% over the planned 31,000 after the tree and repair; the
-  lane count was set on the trial placement.
+- spi_miso's pad drives 10.25 pF: the board's 10 pF plus the 0.25 pF that the
+  pad's own pad pin declares, which the timer adds to a three-state driver's
+  load. Every tri-state pad of the kit has delay tables that end at 10 pF, so
+  the last 2.5% is extrapolated. It stays in signoff/pending.
 - Timing mode `capture` (scan capture at 25 MHz with all domains on clk) is
-  not yet constrained, so the capture cycle is untimed.
-- Mutants pass the bars with the default draw (28 of 30, 16 of 20), but
-  survivors remain in the pick's key comparison, the input port's FIFO-full
-  abort (unreachable from the pins) and the metadata refresh timing; with
-  `--seed 2` the draw over all modules reaches 25 of 30, one below the bar.
-  They need sharper tests.
+  not constrained, so the capture cycle is untimed. A trial on R2's layout
+  with `scan_en` left free in the shift constraints read a hold slack of
+  -1.48 ns (ports at 0 ns of minimum input delay, and SRAM inputs) and 6,715
+  scan-enable pins without a constraint, so the mode needs its own port
+  budgets and hold repair in the flow.
+- Placed cells are 28% over the planned 31,000 after the tree and repair; the
+  lane count was set on the trial placement. LANES = 4 would save about 3,000.
+- Spare cells take 1.29% of the cell area against "near 1%": with a scan flop
+  in every group, the core edges and channel ends need about 80 groups for
+  the 150 um reach. The placement aims at 146 um, so the margin to 150 um is
+  2 um.
+- Mutant survivors on the default draw (96, 104, 109) and with `--seed 2`
+  (25, 28, 95) are metadata-refresh changes that need two advances within a
+  few cycles or only move a refresh by a cycle. That they change nothing at
+  the pins is argued, not proved. The `fifo_full` run fills the input FIFO by
+  stopping `clk` while `in_clk` runs, which the specification does not
+  describe as normal operation.
+- The gate-level runs and the recorded sign-off of R5 used the nine-run bench
+  of a1af0f6; the three runs of efab220 were run on the RTL only.
+- Sign-off's `clock_skew_ns` figure (1.27 ns) is not a bar and was not
+  analysed. The 0.6 ns target is held by the own check, which uses the kit's
+  nominal extraction rules, while sign-off's slow corner adds 12% to the
+  capacitance.
+- The duplicates tool still lists repeated blocks in the RTL (register
+  decoders, lane logic), which the freeze leaves as they are, and the LEF
+  reading at the top of several layout scripts.
 
 ## Building and testing
 
@@ -80,7 +100,9 @@ versions and the step each one runs. The IHP SG13G2 kit is read from
 | `make test` | what CI runs: the lock, design, bench, mutant and coverage checks of `signoff`, a four-state run of the RTL, the flow through placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the floorplan check with its failing case |
 | `make route` | synthesis, floorplan, scan, power grid, placement, clock tree, routing |
 | `make eco` | the scripted ECO round on the routed database |
-| `make signoff` | the flow to the merged GDS (`make gds`), then the whole `signoff run` |
+| `make signoff` | the flow to the merged GDS (`make gds`), the whole `signoff run`, then `make checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make checks` | the project's own checks on the final layout: scan shift through every chain, the four-state run, clock insertion, skew and clock-path slew, utilization, spare reach and share with the spare map, decap and filler coverage, TopMetal2 wide-line spacing, the pad list and the IR report with both BIST rows, into `build/bbmux/checks/` |
+| `make check-cases` | each own check on its bad input from `tests/cases`, which must fail |
 
 Every stage writes its database under `build/bbmux/<stage>/` and runs again
 only when the content of its inputs changes. `build/` may be a link to a
