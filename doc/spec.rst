@@ -531,6 +531,14 @@ the clock entry and the input pad connections and at the east for the output
 routing, so the core is about 3.5 mm wide. With the pad ring and the seal ring
 the die is about 4.05 x 2.4 mm.
 
+The bond pads are our own view (``flow/bondpad.py``), a 70 um square with a
+7 um bridge of Metal3 to TopMetal2 toward its I/O cell, because the kit's rule
+Pad.fR asks for 7 um of exit metal and the I/O cells bring only 3 um to their
+edge. The port of each signal stands on the pad's Metal5, the highest signal
+layer. Each pad is 77 um deep, so the pad ring lies 137 um inside the die
+edge with 60 um to the seal ring, and the die of the frozen core is
+4252 x 2558 um (run R5).
+
 The core height follows from the 52% starting utilization, counted as standard
 cells and macros over the core area. The ten macros cover 2.30 mm2 (eight of
 784.48 x 336.46 um and two of 702.83 x 136.97 um). With about 0.79 mm2 of
