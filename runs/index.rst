@@ -90,3 +90,13 @@ each run that decided something is linked in the last column.
      - 0 DRC, 0 router
      - 730,811 standard cells
      - :doc:`r5_clean_rebuild`
+   * - R6
+     - bdb63dc
+     - clean checkout to merged GDS, whole sign-off run, own checks
+     - +0.861 (sign-off)
+     - 0.00
+     - +0.078 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 730,811 standard cells
+     - :doc:`r5_clean_rebuild`

@@ -58,3 +58,17 @@ scan capture cycle is untimed. Sign-off's ``clock_skew_ns`` figure (1.27 ns)
 is not a bar and was not analysed. The 0.6 ns target is held by the own
 check, which measures the spread of late arrivals of clk from the pad over
 every sink at the slow corner, with the kit's nominal extraction rules.
+
+R6: the same from the final code
+--------------------------------
+
+R6 is ``make signoff THREADS=8`` without ``--record`` on a fresh clone of
+commit bdb63dc, which holds the twelve-run bench, the recorded figures and the
+pending list without the record row. It took 46 minutes. The layout came out
+exactly as in R5 (the same slack, area, wire length and power), so the flow
+repeats at a fixed thread count. The verdict was SIGNOFF OPEN: 29 checks
+passed, ``record`` among them with 17 of 17 figures within 2%, and
+``electrical`` open on the spi_miso row alone. The gate-level runs passed 24
+of 24 with the twelve runs, mutants read 30 of 30 and 17 of 20, coverage
+99.85% of lines and 99.80% of branches, and every own check passed again. The
+excerpt is ``signoff/r6_summary.txt``.

@@ -21,19 +21,21 @@ integration. The runs and their records are in [runs/](runs/index.rst).
 
 ## Status
 
-**Not signed off.** `make signoff` on a clean checkout of commit a1af0f6
-(run R5 in runs/, RTL of 3281fdc) rebuilt the chip to the merged GDS and ran
+**Not signed off.** `make signoff` on a clean checkout of commit bdb63dc
+(run R6 in runs/, RTL of 3281fdc) rebuilt the chip to the merged GDS and ran
 the whole `signoff run` in the func, shift and bist modes at the three
-corners, then the project's own checks. Sign-off passed 28 checks, and
-`electrical` stayed open on the one row in [signoff/pending](signoff/pending)
-(spi_miso's load). Every own check passed. The figures are recorded in
-`runs/signoff.csv` from that run. The RTL is frozen at 3281fdc; after it, an
+corners, then the project's own checks. The verdict was SIGNOFF OPEN: 29
+checks passed, record among them, and `electrical` stayed open on the one row
+in [signoff/pending](signoff/pending) (spi_miso's load). Every own check
+passed. The figures in `runs/signoff.csv` were recorded by run R5 (the same
+command with `--record` on a1af0f6, whose layout R6 repeated exactly).
+The RTL is frozen at 3281fdc; after it, an
 RTL change needs a reason from a report, a review or a failing test. The
 outline at freeze: core 3497.76 x 1598.94 um at 52% utilization of the
 scan-inserted netlist. The die is 4252 x 2558 um since the bond pads gained
 their 7 um exit bridge (R3).
 
-| Target (specification) | Limit | Measured (R5 unless named) |
+| Target (specification) | Limit | Measured (R6, the same layout as R5) |
 |---|---|---|
 | core clock, slow corner, 5% OCV, 0.3 ns setup uncertainty | 9.708 ns | setup slack +0.861 ns, hold slack +0.078 ns, every mode and corner |
 | frame interval, back-to-back frames | 3,637 `out_clk` cycles | 3,637 (bench, `+test=workload`) |
@@ -44,9 +46,9 @@ their 7 um exit bridge (R3).
 | decap in every free site it fits, filler elsewhere | | no filler run that fits a decap, no empty site |
 | placed standard cells | about 31,000 | 39,830 after the tree and repair (30,744 at the trial placement, on which LANES = 8 was set) |
 | router markers, antennas, DRC, LVS | none | 0, 0, 0, clean |
-| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 30.6 s of simulation, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (`make bench` at efab220); gate level 18 of 18 in R5 with the nine runs of that bench |
+| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 27.1 s of simulation, gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 |
 
-`make check-cases` on R5's layout caught every bad input (a broken scan
+`make check-cases` on R5's layout (the same as R6's) caught every bad input (a broken scan
 chain, a late SRAM clock, a missing macro, a missing spare group, a missing
 decap, swapped pads, close TopMetal2 lines, one supply pad). The pad list,
 spare-cell map and IR report of R5 are in
@@ -77,8 +79,6 @@ spare-cell map and IR report of R5 are in
   the pins is argued, not proved. The `fifo_full` run fills the input FIFO by
   stopping `clk` while `in_clk` runs, which the specification does not
   describe as normal operation.
-- The gate-level runs and the recorded sign-off of R5 used the nine-run bench
-  of a1af0f6; the three runs of efab220 were run on the RTL only.
 - Sign-off's `clock_skew_ns` figure (1.27 ns) is not a bar and was not
   analysed. The 0.6 ns target is held by the own check, which uses the kit's
   nominal extraction rules, while sign-off's slow corner adds 12% to the
