@@ -11,6 +11,10 @@ PNR           := laypnr
 PNR_OPTIONS   := -exit -no_splash -no_init
 PNR_VERSION   := $(shell $(PNR) -version 2>/dev/null)
 
+# hold repair pads only the ends that miss its margin, not every end near it
+PNR_HOLD_OPTIONS := -hold_missed_only
+export BBMUX_HOLD_OPTIONS := $(PNR_HOLD_OPTIONS)
+
 # equivalence: eqcheck, with a reference and job written by tools/eqcheck.sh
 EQUIV         := EQCHECK_WALL=3600 EQCHECK_THREADS=4 tools/eqcheck.sh
 EQUIV_SCRIPT  := tools/eqcheck.sh
