@@ -33,6 +33,10 @@ set netlist [expr {[info exists ::env(BBMUX_NETLIST)] ? $::env(BBMUX_NETLIST) : 
 set sdc_file [expr {[info exists ::env(BBMUX_SDC)] ? $::env(BBMUX_SDC) : "constraints/bbmux_func.sdc"}]
 set threads [expr {[info exists ::env(BBMUX_THREADS)] ? $::env(BBMUX_THREADS) : 4}]
 
+# Hold repair pads only the ends under its margin; the router's option for that comes from the
+# tool settings, since the stock command has none.
+set hold_options [expr {[info exists ::env(BBMUX_HOLD_OPTIONS)] ? $::env(BBMUX_HOLD_OPTIONS) : {}}]
+
 # Floorplan
 set site CoreSite
 set core_utilization 52.0
@@ -111,13 +115,29 @@ proc pad_of {port} {
     error "no pad on $port"
 }
 
+# Physical views of the kit's cells, pads and SRAMs, and our bond pad
+proc read_views {} {
+    global tech_lef cell_lef pad_lef bondpad_lef sram_masters kit_dir
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $pad_lef
+    read_lef $bondpad_lef
+    foreach sram $sram_masters {
+        read_lef $kit_dir/sg13g2_sram/lef/$sram.lef
+    }
+}
+
+proc read_libraries {libs} {
+    foreach lib $libs {
+        read_liberty $lib
+    }
+}
+
 proc load_stage {stage} {
     global slow_libs build_dir threads
     set_thread_count $threads
     read_db $build_dir/$stage/$stage.odb
-    foreach lib $slow_libs {
-        read_liberty $lib
-    }
+    read_libraries $slow_libs
 }
 
 proc save_stage {stage} {

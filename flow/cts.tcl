@@ -6,11 +6,8 @@ set_thread_count 4
 read_db $build_dir/place/place.odb
 
 # Corners and modes
-foreach lib [concat $slow_libs $fast_libs] {
-    read_liberty $lib
-}
+read_libraries [concat $slow_libs $fast_libs]
 
-set shift_sdc [file join [file dirname $sdc_file] bbmux_shift.sdc]
 read_sdc -mode func $sdc_file
 define_scene slow -mode func -liberty $slow_libs
 define_scene fast -mode func -liberty $fast_libs
@@ -433,28 +430,63 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "cts: $padded delay cells in front of [llength $out_pads] output pads"
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 estimate_parasitics -placement
 report_sinks $sink_groups
 
-# Hold on the scan paths
-# The shift mode comes in only now: with it, clk reaches the in_clk and spi_sclk registers through
-# the test clock muxes, which would merge the trees and mix the arrivals reported above.
-read_sdc -mode shift $shift_sdc
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-set_mode shift
-set_propagated_clock [all_clocks]
-set_load $bond_pad_load [all_inputs]
+# Hold in the scan modes
+# Shift and capture come in only now: in both, clk reaches the in_clk and spi_sclk registers
+# through the test clock muxes, which would merge the trees and mix the arrivals reported above.
+set scan_modes {shift capture}
+foreach mode $scan_modes {
+    read_sdc -mode $mode [file join [file dirname $sdc_file] bbmux_$mode.sdc]
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    set_load $bond_pad_load [all_inputs]
+}
 set_mode func
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+
+# scan_en in capture
+# The tester may change scan_en at the clk edge, and its buffer tree reaches the scan enables and
+# clock gates about 2 ns before the clock tree reaches their flops at the slow corner. Delay cells
+# right behind the pad close that gap for all of them at once, where hold repair would buffer
+# thousands of pins.
+set scan_en_net [[pad_output scan_en] getNet]
+lassign [pin_at [pad_output scan_en]] pad_x pad_y
+set pad_x [expr {min(max($pad_x, [$core xMin] / double($dbu) + 5.0), [$core xMax] / double($dbu) - 5.0)}]
+set pad_y [expr {min(max($pad_y, [$core yMin] / double($dbu) + 5.0), [$core yMax] / double($dbu) - 5.0)}]
+set scan_en_delays 0
+for {set i 0} {$i < 8} {incr i} {
+    set worst 1e9
+    foreach scene {capture_slow capture_fast} {
+        foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $scene] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    puts [format "cts: scan_en in capture, worst hold slack %.3f ns after %d delay cells" $worst $scan_en_delays]
+    if {$worst >= $hold_margin + 0.2} {
+        break
+    }
+    insert_buffer -buffer_cell $delay_cell -net [$scan_en_net getName] -location [list $pad_x $pad_y] \
+        -buffer_name scan_en_delay -net_name scan_en_delay
+    incr scan_en_delays
+    estimate_parasitics -placement
+}
+
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_slack "after repair" {slow fast shift_slow shift_fast}
+set scenes {slow fast}
+foreach mode $scan_modes {
+    lappend scenes ${mode}_slow ${mode}_fast
+}
+report_slack "after repair" $scenes
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

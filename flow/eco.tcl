@@ -63,7 +63,7 @@ set places_before [cell_places]
 # Repair on the extracted wires
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # Ends that hold repair leaves get a delay cell in front of the pin where setup can spare it,
 # about 0.8 ns at the slow corner. Output ports are left to the padding of the clock tree stage.

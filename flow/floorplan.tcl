@@ -4,16 +4,8 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count $threads
 
 # Libraries and netlist
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $pad_lef
-read_lef $bondpad_lef
-foreach sram $sram_masters {
-    read_lef $kit_dir/sg13g2_sram/lef/$sram.lef
-}
-foreach lib $slow_libs {
-    read_liberty $lib
-}
+read_views
+read_libraries $slow_libs
 read_verilog $netlist
 link_design $top
 

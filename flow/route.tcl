@@ -12,7 +12,7 @@ define_scenes
 # Estimates leave out the bond pad on each input's net, which extraction finds at about 1.6 pF,
 # so it stands in as a port load until the wires are extracted.
 set bond_pad_load 1.6
-foreach mode {shift func} {
+foreach mode [concat $scan_modes func] {
     set_mode $mode
     set_load $bond_pad_load [all_inputs]
 }
@@ -33,7 +33,7 @@ report_slack route "global route"
 # Repair on the global routes
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # Hold buffers come after the design repair, so their slew is repaired once more
 repair_design -slew_margin 10
@@ -70,7 +70,7 @@ insert_filler
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 save_stage route
 
-foreach mode {shift func} {
+foreach mode [concat $scan_modes func] {
     set_mode $mode
     set_load 0 [all_inputs]
 }

@@ -1,13 +1,13 @@
 # BBMUX corners, modes, decap, filler and reports of routing and the ECO round
 
 # Corners and modes
-foreach lib [concat $slow_libs $fast_libs] {
-    read_liberty $lib
-}
+read_libraries [concat $slow_libs $fast_libs]
 set ::clock_tree_built 1
-set shift_sdc [file join [file dirname $sdc_file] bbmux_shift.sdc]
+set scan_modes {shift capture}
 read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc
+foreach mode $scan_modes {
+    read_sdc -mode $mode [file join [file dirname $sdc_file] bbmux_$mode.sdc]
+}
 
 set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set_extraction_rules_file $rules_file
@@ -18,16 +18,18 @@ set block [ord::get_db_block]
 set hold_margin 0.1
 set diode sg13g2_antennanp
 
-# Both modes at both corners, on the given parasitics where there are any
+# Every mode at both corners, on the given parasitics where there are any
 proc define_scenes {{slow_rc ""} {fast_rc ""}} {
-    global slow_libs fast_libs
+    global slow_libs fast_libs scan_modes
     set slow_spef [expr {$slow_rc == "" ? {} : [list -spef $slow_rc]}]
     set fast_spef [expr {$fast_rc == "" ? {} : [list -spef $fast_rc]}]
     define_scene slow -mode func -liberty $slow_libs {*}$slow_spef
     define_scene fast -mode func -liberty $fast_libs {*}$fast_spef
-    define_scene shift_slow -mode shift -liberty $slow_libs {*}$slow_spef
-    define_scene shift_fast -mode shift -liberty $fast_libs {*}$fast_spef
-    foreach mode {shift func} {
+    foreach mode $scan_modes {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libs {*}$slow_spef
+        define_scene ${mode}_fast -mode $mode -liberty $fast_libs {*}$fast_spef
+    }
+    foreach mode [concat $scan_modes func] {
         set_mode $mode
         set_propagated_clock [all_clocks]
     }
@@ -61,7 +63,12 @@ proc report_clk {tag} {
 
 proc report_slack {tag title} {
     puts "$tag: $title"
-    foreach scene {slow fast shift_slow shift_fast} {
+    global scan_modes
+    set scenes {slow fast}
+    foreach mode $scan_modes {
+        lappend scenes ${mode}_slow ${mode}_fast
+    }
+    foreach scene $scenes {
         report_checks -path_delay max -scenes $scene -format slack_only
         report_checks -path_delay min -scenes $scene -format slack_only
     }

@@ -5,13 +5,7 @@ set layout [expr {[info exists ::env(BBMUX_CHECK_LAYOUT)] ? $::env(BBMUX_CHECK_L
 if {[file extension $layout] == ".odb"} {
     read_db $layout
 } else {
-    read_lef $tech_lef
-    read_lef $cell_lef
-    read_lef $pad_lef
-    read_lef $bondpad_lef
-    foreach sram $sram_masters {
-        read_lef $kit_dir/sg13g2_sram/lef/$sram.lef
-    }
+    read_views
     read_def $layout
 }
 

@@ -18,9 +18,7 @@ if {$activity == "" || ![file exists $activity]} {
 set layout [load_layout]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach lib $slow_libs {
-    read_liberty $lib
-}
+read_libraries $slow_libs
 read_sdc $sdc_file
 load_parasitics
 set_propagated_clock [all_clocks]

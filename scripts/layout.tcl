@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow config.tcl]
 
 # BBMUX_CHECK_LAYOUT names the database or DEF; the final database by default.
 proc load_layout {} {
-    global tech_lef cell_lef pad_lef bondpad_lef sram_masters kit_dir build_dir top threads
+    global build_dir top threads
     set_thread_count $threads
     set layout [expr {[info exists ::env(BBMUX_CHECK_LAYOUT)] ? $::env(BBMUX_CHECK_LAYOUT) : "$build_dir/final/$top.odb"}]
     if {![file exists $layout]} {
@@ -13,13 +13,7 @@ proc load_layout {} {
     if {[file extension $layout] == ".odb"} {
         read_db $layout
     } else {
-        read_lef $tech_lef
-        read_lef $cell_lef
-        read_lef $pad_lef
-        read_lef $bondpad_lef
-        foreach sram $sram_masters {
-            read_lef $kit_dir/sg13g2_sram/lef/$sram.lef
-        }
+        read_views
         read_def $layout
     }
     return $layout

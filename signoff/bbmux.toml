@@ -53,6 +53,10 @@ name = "shift"
 sdc = ["constraints/bbmux_shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/bbmux_capture.sdc"]
+
+[[mode]]
 name = "bist"
 sdc = ["constraints/bbmux_bist.sdc"]
 
