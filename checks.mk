@@ -79,6 +79,14 @@ check-spare_picture: check-spares
 		$(PYTHON_EXE) scripts/spare_picture.py $(CHECKS_DIR)/spare_map.csv $(CHECKS_DIR)/spare_outline.csv $(CHECKS_DIR)/spare_map.png \
 		&& echo "PASS spare_picture: $(CHECKS_DIR)/spare_map.png" || { echo "FAIL spare_picture: no picture of the spare map"; exit 1; })
 
+# placement picture with the standard cells coloured by unit, for the run records
+UNIT_PICTURE_TITLE ?= final layout
+
+.PHONY: unit-picture
+unit-picture:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/unit_picture.py --title "$(UNIT_PICTURE_TITLE)" $(FINAL).def $(CHECKS_DIR)/unit_placement.png
+
 check-fill_check:
 	$(call run_check,fill_check,BBMUX_CHECK_LAYOUT=$(FINAL).odb $(LAYOUT_RUN) scripts/fill_check.tcl)
 

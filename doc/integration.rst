@@ -4,9 +4,163 @@ BBMUX integration notes
 BBMUX is a complete chip with its own 64-pad ring. It sits between the
 stream sources and the modulator of a satellite uplink, takes stream-tagged
 transport packets on an 8-bit port and sends normal BBFRAMEs on a 16-bit port.
-The pins, their budgets and the register map are in the BBMUX interface
-document, and the function in the BBMUX specification. These notes say what
-the board and the system must provide and how we bring the chip up.
+The pin budgets and the register map are in the BBMUX interface document, and
+the function in the BBMUX specification. These notes say what the board and the
+system must provide and how we bring the chip up and test it. Figures from the
+layout name the run that produced them (the runs are listed in the runs index).
+
+Supplies and power
+------------------
+
+The core runs from VDD at 1.2 V and the pad drivers from IOVDD at 3.3 V. Timing
+is signed off at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V
+and -40 C (fast), with the I/O supply at 3.0 V, 3.3 V and 3.6 V in the same
+corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Pads
+     - Feeds
+   * - VDD, VSS
+     - six each (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``)
+     - the core ring and the TopMetal1 and TopMetal2 mesh
+   * - IOVDD, IOVSS
+     - five each (``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``)
+     - the pad drivers, through the abutted pad ring
+
+Every one of the 22 supply pads must be bonded and connected. The IR-drop
+limit of the specification (2% per rail at 1.25 times the full-load power,
+checked as 1.6% at the workload's own power) is checked with the sustained
+workload's activity at the slow corner. The own IR check places an ideal source
+on the supply pins over each of the six core VDD and six core VSS pads and
+nothing else, so it covers the on-chip grid only. Bond wires, package and board
+must fit in whatever supply tolerance the system leaves, and a missing core
+supply pad voids the result. The I/O supply is not part of the analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power at the workload, slow corner
+     - 30.1 mW, of which 23.1 mW in the pads
+     - R6 (split from R5)
+   * - static IR drop at the workload power (sign-off)
+     - VDD 0.095%, VSS 0.069%
+     - R6
+   * - static IR drop at 1.25 times the power (own check), workload and BIST
+       on one SRAM row
+     - 0.12% and 0.31%
+     - R5, whose layout R6 repeated
+
+Pinout
+------
+
+The die is 4252 x 2558 um. Each signal and supply has its own pad cell and its
+own bond pad, a 70 x 77 um pad whose centre lies 98.5 um inside the die edge,
+in line with its pad cell. The coordinates below are bond pad centres from the
+die's lower left corner, taken from the pad list of run R5 and the final DEF of
+run R6, which has the same layout. The order is fixed by the board (see the
+specification, "Floorplan").
+
+West side, north to south:
+
+===  ================  =====================  ===========  ==================
+No.  Pin               Pad cell               Type         Bond pad x, y (um)
+===  ================  =====================  ===========  ==================
+1    VDD               ``sg13g2_IOPadVdd``    core supply  98.5, 2188
+2    VSS               ``sg13g2_IOPadVss``    core ground  98.5, 2081
+3    ``in_stream[2]``  ``sg13g2_IOPadIn``     input        98.5, 1974
+4    ``in_stream[1]``  ``sg13g2_IOPadIn``     input        98.5, 1867
+5    ``in_stream[0]``  ``sg13g2_IOPadIn``     input        98.5, 1760
+6    ``in_sop``        ``sg13g2_IOPadIn``     input        98.5, 1653
+7    ``in_valid``      ``sg13g2_IOPadIn``     input        98.5, 1546
+8    ``in_clk``        ``sg13g2_IOPadIn``     input        98.5, 1439
+9    ``in_data[7]``    ``sg13g2_IOPadIn``     input        98.5, 1332
+10   ``in_data[6]``    ``sg13g2_IOPadIn``     input        98.5, 1226
+11   ``in_data[5]``    ``sg13g2_IOPadIn``     input        98.5, 1119
+12   ``in_data[4]``    ``sg13g2_IOPadIn``     input        98.5, 1012
+13   ``in_data[3]``    ``sg13g2_IOPadIn``     input        98.5, 905
+14   ``in_data[2]``    ``sg13g2_IOPadIn``     input        98.5, 798
+15   ``in_data[1]``    ``sg13g2_IOPadIn``     input        98.5, 691
+16   ``in_data[0]``    ``sg13g2_IOPadIn``     input        98.5, 584
+17   IOVDD             ``sg13g2_IOPadIOVdd``  I/O supply   98.5, 477
+18   IOVSS             ``sg13g2_IOPadIOVss``  I/O ground   98.5, 370
+===  ================  =====================  ===========  ==================
+
+East side, north to south:
+
+===  ================  =======================  =============  ==================
+No.  Pin               Pad cell                 Type           Bond pad x, y (um)
+===  ================  =======================  =============  ==================
+1    IOVDD             ``sg13g2_IOPadIOVdd``    I/O supply     4153.5, 2201
+2    IOVSS             ``sg13g2_IOPadIOVss``    I/O ground     4153.5, 2120
+3    ``out_req``       ``sg13g2_IOPadIn``       input          4153.5, 2039
+4    ``out_sof``       ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1959
+5    ``out_valid``     ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1879
+6    ``out_data[15]``  ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1799
+7    ``out_data[14]``  ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1719
+8    ``out_data[13]``  ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1639
+9    ``out_data[12]``  ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1559
+10   ``out_data[11]``  ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1479
+11   ``out_data[10]``  ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1399
+12   ``out_data[9]``   ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1319
+13   ``out_data[8]``   ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1239
+14   ``out_clk``       ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1159
+15   ``out_data[7]``   ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 1079
+16   ``out_data[6]``   ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 999
+17   ``out_data[5]``   ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 919
+18   ``out_data[4]``   ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 839
+19   ``out_data[3]``   ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 759
+20   ``out_data[2]``   ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 679
+21   ``out_data[1]``   ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 599
+22   ``out_data[0]``   ``sg13g2_IOPadOut16mA``  output, 16 mA  4153.5, 519
+23   IOVDD             ``sg13g2_IOPadIOVdd``    I/O supply     4153.5, 438
+24   IOVSS             ``sg13g2_IOPadIOVss``    I/O ground     4153.5, 357
+===  ================  =======================  =============  ==================
+
+North side, west to east:
+
+===  =============  ==========================  =========================  ==================
+No.  Pin            Pad cell                    Type                       Bond pad x, y (um)
+===  =============  ==========================  =========================  ==================
+1    VDD            ``sg13g2_IOPadVdd``         core supply                518, 2459.5
+2    VSS            ``sg13g2_IOPadVss``         core ground                921, 2459.5
+3    ``spi_sclk``   ``sg13g2_IOPadIn``          input                      1167, 2459.5
+4    ``spi_cs_n``   ``sg13g2_IOPadIn``          input                      1257, 2459.5
+5    ``spi_mosi``   ``sg13g2_IOPadIn``          input                      1347, 2459.5
+6    ``spi_miso``   ``sg13g2_IOPadTriOut16mA``  three-state output, 16 mA  1437, 2459.5
+7    IOVDD          ``sg13g2_IOPadIOVdd``       I/O supply                 1827, 2459.5
+8    IOVSS          ``sg13g2_IOPadIOVss``       I/O ground                 2516, 2459.5
+9    ``test_mode``  ``sg13g2_IOPadIn``          input                      2906, 2459.5
+10   ``scan_en``    ``sg13g2_IOPadIn``          input                      2996, 2459.5
+11   VDD            ``sg13g2_IOPadVdd``         core supply                3265, 2459.5
+12   VSS            ``sg13g2_IOPadVss``         core ground                3712, 2459.5
+===  =============  ==========================  =========================  ==================
+
+South side, west to east:
+
+===  =========  =====================  ===========  ==================
+No.  Pin        Pad cell               Type         Bond pad x, y (um)
+===  =========  =====================  ===========  ==================
+1    ``clk``    ``sg13g2_IOPadIn``     input        357, 98.5
+2    ``rst_n``  ``sg13g2_IOPadIn``     input        594, 98.5
+3    VDD        ``sg13g2_IOPadVdd``    core supply  987, 98.5
+4    VSS        ``sg13g2_IOPadVss``    core ground  1380, 98.5
+5    IOVDD      ``sg13g2_IOPadIOVdd``  I/O supply   1773, 98.5
+6    IOVSS      ``sg13g2_IOPadIOVss``  I/O ground   2166, 98.5
+7    VDD        ``sg13g2_IOPadVdd``    core supply  2559, 98.5
+8    VSS        ``sg13g2_IOPadVss``    core ground  2952, 98.5
+9    VDD        ``sg13g2_IOPadVdd``    core supply  3345, 98.5
+10   VSS        ``sg13g2_IOPadVss``    core ground  3738, 98.5
+===  =========  =====================  ===========  ==================
+
+The inputs are ``sg13g2_IOPadIn`` cells without pull resistors, so no input may
+be left floating. Every output is a 16 mA driver. ``spi_miso`` floats while
+``spi_cs_n`` is high, and the master or the board must hold the line.
 
 Board
 -----
@@ -20,7 +174,7 @@ The board provides three clocks and takes one back:
      - Source
      - Rate
    * - ``clk``
-     - oscillator beside the southwest corner pad
+     - oscillator next to the southwest corner, pad 1 of the south side
      - 103 MHz, running whenever the chip is in use
    * - ``in_clk``
      - the stream source, forwarded with its data
@@ -32,24 +186,170 @@ The board provides three clocks and takes one back:
      - the chip, to the modulator
      - 51.5 MHz, ``clk`` divided by 2
 
-All six core VDD and six core VSS pads must be connected, because the power
-grid is fed from every one of them. Every output is specified into 10 pF.
+Timing is closed with 10 pF on every output and with every input driven as by
+the kit's ``sg13g2_buf_8``. A board load above 10 pF is not covered. The
+output pads' own Liberty limit is 0.7 to 2.6 pF, below the board's 10 pF, but
+their delay tables reach 30 pF, so the 10 pF is inside the characterized data.
+The three-state pad of ``spi_miso`` is the exception (see "Listed misses").
+
 ``test_mode`` and ``scan_en`` are tied low in normal use and driven only by the
-tester. ``spi_miso`` floats while ``spi_cs_n`` is high.
+tester. ``clk`` must keep its rate while traffic arrives. With a core clock
+far below its rating, or stopped, the input FIFO overflows and packets are lost
+without being counted (see the specification, "Input FIFO overflow").
 
 Reset
 -----
 
-``rst_n`` is asserted low with ``clk`` running, for at least four cycles of the
-slower of ``clk`` and ``in_clk`` (the specification, "Clocks and resets", gives
-the case of a stopped ``in_clk``). The master must hold ``spi_cs_n`` high
-through the reset and for at least 40 ns after ``rst_n`` rises, because the
-SPI slave arms only once the core has seen ``spi_cs_n`` high. A transfer that
-is under way when the reset ends is ignored.
+We reset the chip as follows:
+
+1. Hold ``rst_n`` low with ``clk`` running, ``test_mode`` and ``scan_en`` low,
+   and ``spi_cs_n`` high.
+2. Keep ``rst_n`` low for at least four cycles of the slower of ``clk`` and
+   ``in_clk``, which is 40 ns with both at full rate.
+3. Release ``rst_n``. The core leaves reset on the second ``clk`` edge after
+   the release, and the ``in_clk`` side on its second ``in_clk`` edge.
+4. Keep ``spi_cs_n`` high for at least 40 ns more, because the SPI slave arms
+   only once the core has seen ``spi_cs_n`` high on two ``clk`` edges.
+
+``rst_n`` is asserted asynchronously and may fall at any time. A transfer that
+is under way when the reset ends is ignored to its end. With ``in_clk``
+stopped the ``in_clk`` side leaves reset on its third edge once the clock
+starts (see the specification, "Clocks and resets").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n`` low
+     - 4 cycles of the slower of ``clk`` and ``in_clk``
+   * - ``spi_cs_n`` high after ``rst_n`` rises
+     - 40 ns
+   * - ``CTRL.IN_RESET`` (input-port reset)
+     - one SPI write to set and one to clear, over 2 us
+   * - BIST (input-port reset and datapath flush in hardware)
+     - the whole run, 20,480 ``clk`` cycles (199 us)
 
 After the reset ``CTRL.IN_RESET`` is 1, so the input port ignores traffic, and
 no stream is enabled. The modulator may request frames at once and then gets
 padding-only frames.
+
+Timing at the pins
+------------------
+
+The windows below come from the sign-off timing reports of run R6 in the
+functional mode. Each bound is the constraint of the interface document plus
+the worst slack over the pins of the group, so the real window is at least as
+good. Board skew between a clock trace and its data traces is not included.
+
+Output port
+~~~~~~~~~~~
+
+``out_clk`` and the output words are launched by the same ``clk`` edge and
+leave through identical 16 mA pads. The modulator captures each word on the
+next ``out_clk`` rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``out_clk`` pin after the ``clk`` pin rises
+     - Words change, after the ``out_clk`` rise at its pin
+     - Setup slack
+     - Hold slack
+   * - slow
+     - 7.1 to 7.9 ns
+     - 4.56 to 7.17 ns
+     - 3.751 ns
+     - 3.563 ns
+   * - typical
+     - 4.4 to 4.9 ns
+     - 2.64 to 4.57 ns
+     - 6.351 ns
+     - 1.642 ns
+   * - fast
+     - 3.0 to 3.3 ns
+     - 1.62 to 3.14 ns
+     - 7.775 ns
+     - 0.619 ns
+
+The words are ``out_data``, ``out_sof`` and ``out_valid``. The earliest change is
+1.0 ns plus the hold slack, and the latest is the 19.416 ns period less the
+8.5 ns output delay and the setup slack. Taken over all corners, a word is
+stable from 7.17 ns after the rise that launches it until 1.62 ns after the
+next rise, so the modulator has at least 12.25 ns of setup and 1.62 ns of hold
+at the pins. The worst pins are ``out_data[9]`` for setup and ``out_data[15]``
+(slow) and ``out_data[7]`` (fast) for hold.
+
+``out_req`` may arrive up to 8.0 ns after the ``out_clk`` rise at its pin, with
+4.169 ns of setup slack at the slow corner and 6.882 ns at the typical corner.
+It is sampled at the next ``out_clk`` rise (see the interface document,
+"Output frames").
+
+Input port
+~~~~~~~~~~
+
+``in_data``, ``in_sop``, ``in_valid`` and ``in_stream`` are budgeted to change
+from 1.0 to 4.0 ns after the ``in_clk`` rise at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack
+     - Hold slack
+     - Accepted change, after the ``in_clk`` rise at its pin
+   * - slow
+     - 1.935 ns
+     - 3.003 ns
+     - -2.00 to 5.93 ns
+   * - typical
+     - 3.332 ns
+     - 2.266 ns
+     - -1.27 to 7.33 ns
+   * - fast
+     - 4.125 ns
+     - 1.882 ns
+     - -0.88 to 8.12 ns
+
+Over all corners the chip takes data that changes anywhere from 0.88 ns before
+to 5.93 ns after the ``in_clk`` rise that launches it. A source that keeps to
+the 1.0 to 4.0 ns budget therefore has 1.88 ns of margin at each end.
+
+SPI
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Budget
+     - Setup slack (slow, typical, fast)
+     - Hold slack (slow, typical, fast)
+   * - ``spi_mosi``, ``spi_cs_n``
+     - 0 to 20 ns after the ``spi_sclk`` fall
+     - 0.861, 2.293, 3.104 ns
+     - 27.069, 26.291, 25.893 ns
+   * - ``spi_miso``
+     - 20 ns output delay, 0 ns minimum
+     - 3.624, 5.914, 7.114 ns
+     - 6.756, 3.873, 2.496 ns
+
+The ``spi_mosi`` setup path at the slow corner is the worst path of the chip, so
+the master must keep to its 20 ns after the falling edge at 20 MHz.
+
+SPI protocol
+------------
+
+The SPI port is a mode-0 slave, most significant bit first. A transfer starts
+with ``spi_cs_n`` falling at least half an ``spi_sclk`` period before the first
+rising edge. It carries a read flag (1 for a read), a 7-bit address and then, for
+a write, 32 data bits (40 rising edges). A read has eight turnaround bits
+before the slave returns 32 data bits on ``spi_miso`` (48 rising edges). The
+master changes ``spi_mosi`` on falling edges and samples ``spi_miso`` on rising
+edges. Edge 40 loads a write, and ``spi_cs_n`` may rise half a period later. A
+transfer that ends earlier writes nothing. The bit-by-bit examples are in the
+interface document, "SPI transfers", and the registers in "Registers".
 
 Bring-up
 --------
@@ -75,50 +375,208 @@ at least 38 packets, at most 41 packets of one stream in two frame times
 (about 436 Mbps) while other streams are enabled, and a delay that times the
 stream's packet rate stays below 64 packets. Beyond these limits packets are
 dropped whole and counted in ``STREAM_STAT``, and no other packet is damaged.
-We poll ``STATUS`` for drops, late packets and frames that had no feasible
-stream.
+We poll ``STATUS`` for drops, late packets, input errors and frames that had no
+feasible stream.
 
 BIST
 ----
 
-BIST tests all ten SRAMs through their functional ports and takes about
-200 us. It runs only while the input port is in reset and the output port is
-idle:
+BIST runs March C- with all-zero and all-one words on all ten SRAMs through
+their functional ports, one macro row at a time, and takes 20,480 ``clk``
+cycles (199 us). It runs only while the input port is in reset and the output
+port is idle:
 
 1. Set ``CTRL.IN_RESET`` to 1 and stop requesting frames. The frame in flight
    ends within 3,637 ``out_clk`` cycles (70.6 us).
 2. Write ``BIST.START``. If ``STATUS.BIST_REFUSED`` comes up, clear it, wait
    for the frame to end and try again.
-3. Poll ``BIST`` until ``DONE`` is 1, then read ``PASS`` and ``FAIL`` (one bit
-   a macro).
+3. Poll ``BIST`` until ``DONE`` is 1, then read ``PASS`` and ``FAIL``.
 4. Clear ``CTRL.IN_RESET`` to resume. The rings start empty.
-
-``out_req`` is ignored while BIST runs, so the modulator must request again
-after it.
-
-Hand-off views
---------------
-
-``make`` builds the views that chip integration uses, from a clean checkout
-and the installed tools.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Register
+     - Field
+     - Access
      - Use
-   * - GDS
-     - merged layout with pad ring, seal ring and fill
-   * - LEF
-     - abstract of the die for placement in a package or a larger assembly
-   * - Liberty
-     - timing model at the pins
-   * - netlist
-     - final Verilog netlist for gate-level simulation
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - constraints by mode
+   * - ``CTRL`` (0x01)
+     - bit 0 ``IN_RESET``
+     - RW
+     - must be 1 for a start to be accepted
+   * - ``BIST`` (0x04)
+     - bit 0 ``START``
+     - W
+     - writing 1 starts a run, reads as 0
+   * - ``BIST`` (0x04)
+     - bit 8 ``BUSY``, bit 9 ``DONE``, bit 10 ``PASS``
+     - RO
+     - run in progress, last run ended, last run found no fault
+   * - ``BIST`` (0x04)
+     - bits 25:16 ``FAIL[9:0]``
+     - RO
+     - one bit a macro: 0 to 7 the packet macros of streams 0 to 7, 8 and 9
+       the metadata macros
+   * - ``STATUS`` (0x03)
+     - bit 0 ``BIST_REFUSED``
+     - W1C
+     - a start was refused
 
-The README gives the sign-off status and the measured figures against the
-targets, and lists whatever is still open.
+A clean run reads ``BIST`` = 0x00000600 (``DONE`` and ``PASS``). A fault in the
+packet macro of stream 5 reads 0x00200200. ``DONE``, ``PASS`` and ``FAIL`` hold
+until the next accepted start, the counters and ``STATUS`` keep their values,
+and ``STREAM_LEVEL`` reads zero after the run. ``out_req`` is ignored while
+BIST runs, so the modulator must request again after it.
+
+Scan test
+---------
+
+Every register of the chip is a scan register, in four chains clocked by
+``clk``. The chains share pins with the input and output ports, so the port
+partners must release those lines during test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Length (flops)
+   * - 0
+     - ``in_data[0]``
+     - ``out_data[0]``
+     - 1,642
+   * - 1
+     - ``in_data[1]``
+     - ``out_data[1]``
+     - 1,642
+   * - 2
+     - ``in_data[2]``
+     - ``out_data[2]``
+     - 1,642
+   * - 3
+     - ``in_data[3]``
+     - ``out_data[3]``
+     - 1,641
+
+The lengths are those that the shift simulation of the final netlist measured
+in run R6, 6,567 flops in all besides the 81 spare flops, which are not
+stitched. A bit put on a scan input before rising edge ``k`` appears on the
+scan output after edge ``k + length - 1``, so a chain is loaded in as many
+edges as it has flops. The lockup latches where a chain changes clock branch
+add no shift cycle.
+
+While ``test_mode`` is high, ``in_clk`` and ``spi_sclk`` are replaced by
+``clk`` and every asynchronous reset follows ``rst_n`` directly. A scan mux in
+front of each of ``out_data[3:0]`` selects the chain while ``test_mode`` and
+``scan_en`` are both high. The test clock muxes are plain multiplexers, so
+``test_mode`` is changed only while ``clk``, ``in_clk`` and ``spi_sclk`` are
+low, to avoid a clipped clock pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``clk``
+   * - enter test, all clocks low
+     - 0 to 1
+     - 0
+     - 1
+     - low
+   * - shift
+     - 1
+     - 1
+     - 1
+     - 25 MHz, length of the longest chain in cycles
+   * - capture
+     - 1
+     - 0
+     - 1
+     - one 25 MHz cycle
+   * - leave test, all clocks low
+     - 1 to 0
+     - 0
+     - pulsed low
+     - low, then running
+
+``in_clk`` and ``spi_sclk`` are held low and ``spi_cs_n`` high throughout.
+During capture all domains run on ``clk``, and the tester holds ``rst_n`` high,
+``scan_en`` low and ``test_mode`` high. Before functional use the chip gets a
+full chip reset, because the registers hold scan data.
+
+In shift the ports are timed against ``clk`` at its pin with 0 to 10 ns of
+input and output delay (run R6, shift mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Scan inputs, setup and hold slack
+     - Scan outputs change, after the ``clk`` rise at its pin
+   * - slow
+     - 26.917 ns, 0.994 ns
+     - 12.83 to 15.22 ns
+   * - typical
+     - 27.968 ns, 0.606 ns
+     - 7.66 to 9.48 ns
+   * - fast
+     - 28.570 ns, 0.420 ns
+     - 5.03 to 6.46 ns
+
+The tester drives the scan inputs from 0 to 10 ns after a ``clk`` rise and
+strobes the scan outputs from 15.3 ns after a rise to 5.0 ns after the next.
+The capture cycle is not timed (see "Listed misses").
+
+Listed misses
+-------------
+
+These items are open at run R6. None changes the pinout or the register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - What it means for integration
+   * - ``spi_miso`` load beyond the tri-state pad's delay tables
+     - 10.25 pF against tables that end at 10 pF (2.5% extrapolated); sign-off
+       ``electrical`` stays open on this row
+     - the 10 pF board load plus the pad pin's own 0.25 pF; a board load of
+       9.75 pF or less stays inside the tables
+   * - scan capture cycle untimed
+     - no ``capture`` timing mode; a trial on R2's layout read -1.48 ns of hold
+       slack and 6,715 scan-enable pins without a constraint
+     - capture results at 25 MHz are not covered by timing analysis
+   * - placed standard cells over the plan
+     - 39,830 against about 31,000 (28% over)
+     - none at the pins; the utilization target was met at 52.00%
+   * - spare-cell share
+     - 1.29% of the cell area against "near 1%"; farthest point 148.0 um from a
+       group against 150 um
+     - 2 um of margin in the reach of a spare group
+   * - surviving mutants
+     - 30 of 30 and 17 of 20; survivors 96, 104, 109 (default draw) and 25, 28,
+       95 (``--seed 2``), all in the metadata refresh
+     - that they change nothing at the pins is argued, not proved
+   * - sign-off's ``clock_skew_ns`` figure
+     - 1.27 ns, not analysed; the own check reads 0.442 ns over 5,750 sinks
+       against 0.6 ns
+     - none while the own check holds
+   * - repeated blocks in the RTL
+     - register decoders and lane logic listed by the duplicates tool
+     - none, left as they are under the RTL freeze
+
+The ``out_req`` pin has no hold slack of its own in the reports, because the
+worst hold path into its capture register starts inside the chip. Its 0 ns
+minimum input delay is therefore checked only as part of that register's
+figure.
+
+Hand-off views
+--------------
+
+**Placeholder.** This section is not yet written. It will list the views that
+chip integration receives (layout, abstracts, timing models, netlist,
+parasitics and constraints), the file of each and the command that builds it.

@@ -135,14 +135,64 @@ zero below.
 
 A packet that is cut short by a new ``in_sop`` is ended with an abort word, and
 the adapter discards it whole and sets ``STATUS.IN_ERROR``. Bytes outside a
-packet are ignored. If the FIFO is full when a word must be written, the rest
-of that packet is discarded and an abort word is written as soon as there is
-room. With the adapter able to take a word every second core cycle and the port
-giving at most one every eight ``in_clk`` cycles, the FIFO does not fill in
-normal operation.
+packet are ignored. The FIFO is eight words deep and does not fill in normal
+operation (see "Input FIFO overflow" below).
 
 FIFO word: bit 69 abort, bit 68 start of packet, bit 67 end of packet, bits
 66:64 stream, bits 63:0 data.
+
+Input FIFO overflow
+~~~~~~~~~~~~~~~~~~~
+
+The FIFO fills only when the core takes words more slowly than the port
+delivers them. The port gives at most one word every eight ``in_clk`` cycles
+and the adapter takes at least one every second core cycle, so with ``in_clk``
+at 100 MHz the FIFO can fill only with a core clock below about 25 MHz or a
+stopped ``clk``. Neither is normal operation. The behaviour below keeps the
+stored packets and the rings consistent, but it does not count the loss.
+
+The write side sees the read pointer two ``in_clk`` edges late, so the FIFO
+counts as full for a moment after the adapter has made room. With ``clk``
+stopped the input side takes exactly eight words.
+
+When a data word finds the FIFO full, the port discards it at once, ends its
+packet and ignores the rest of that packet's bytes up to the next ``in_sop``.
+An abort word takes the lost word's place in the port's output register and
+waits there until the FIFO has room. A packet whose first word is completed
+while the abort word still waits is discarded in the same way, and the one
+abort word then stands for all of these packets. Packets whose words all found
+room are stored as usual, also when the FIFO filled with the last word of one
+of them.
+
+The abort word reaches the adapter in order behind the words that fitted and
+closes the packet that the adapter has open. What the registers show depends on
+how far the lost packet got:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lost packet
+     - Effect
+   * - a later word found the FIFO full, so the adapter holds the packet's
+       first words
+     - the packet is discarded whole and ``STATUS.IN_ERROR`` is set
+   * - its first word found the FIFO full, or it started while the abort word
+       waited
+     - the packet vanishes with no count and no status bit
+   * - every word found room
+     - stored and committed as usual
+
+FIFO overflow never counts in ``STREAM_STAT.DROP_COUNT`` and never sets
+``STATUS.DROP[s]``, which report full rings only (see "Mode adaptation"). A
+stop of ``clk`` that loses three packets therefore sets ``STATUS.IN_ERROR``
+once at most, and the number of packets lost cannot be read from the chip.
+Once the FIFO has room again, the next packet that starts with ``in_sop`` is
+taken normally.
+
+The testbench's ``fifo_full`` run exercises this with ``clk`` stopped while
+``in_clk`` runs. It finds the capacity of eight words, and checks that a packet
+is lost exactly when one of its own words finds no room, also when the FIFO was
+filled by the last word of the packet before.
 
 Mode adaptation
 ---------------
@@ -686,6 +736,28 @@ The capture cycle runs with ``test_mode`` high and ``scan_en`` low. All domains
 are then on ``clk``, so the FIFO and SPI crossings become same-edge paths that
 the asynchronous exceptions of ``func`` hide. They are timed in a fourth timing
 mode, ``capture``, at 25 MHz without those exceptions.
+
+A pattern runs as follows. ``test_mode`` is high and static for the whole
+test, ``in_clk`` and ``spi_sclk`` are held static, and ``clk`` runs with a 50%
+duty cycle and a period of at least 40 ns in every cycle, between the last
+shift and the capture edge too. ``scan_en`` is high for the shift cycles and
+low for the capture cycle. To initialize the chip before the first pattern,
+``rst_n`` is held low for at least 40 ns with ``clk`` stopped and released at
+least 40 ns before the first shift edge. It then stays high until the last
+pattern has been unloaded, so no reset acts during shift or capture and the
+``capture`` mode takes ``rst_n`` as a constant.
+
+The tester changes every input other than ``clk``, ``rst_n`` and
+``test_mode``, ``scan_en`` included, from 0 to 10 ns after a rising ``clk``
+edge at its pin, and strobes every output 10 ns before the next one. The
+``capture`` mode times exactly that window, so the fall of ``scan_en`` ahead of
+the capture edge and its rise after it are timed like any other input.
+``spi_miso`` is high-impedance while ``spi_cs_n`` is high, and the tester masks
+it then. Two inputs arrive early against the ``clk`` tree, which reaches the
+registers about 1.2 ns (fast corner) to 2.6 ns (slow corner) after the pad.
+``scan_en`` therefore passes a few delay cells right behind its pad, ahead of
+its buffer tree, and ``out_req``, which goes straight to its capture register,
+gets hold buffers from the layout's hold repair.
 
 .. list-table::
    :header-rows: 1
