@@ -21,7 +21,7 @@ FLOW_CONFIG := $(wildcard flow/config.tcl)
 
 SYNTH_DIR := $(BBMUX_BUILD)/synth
 
-.PHONY: all synth floorplan place cts route eco finish gds equiv bench early check-floorplan xcheck test signoff clean
+.PHONY: all synth floorplan place cts route eco finish gds views equiv bench early check-floorplan xcheck test signoff clean
 
 all: place
 
@@ -86,6 +86,23 @@ gds: finish
 	$(call stage,gds,$(BBMUX_BUILD)/final/bbmux_chip.def flow/gds.py flow/bondpad.py flow/bondpad_bbmux.lef,gds,$(BBMUX_BUILD)/final/bbmux_chip.gds,\
 		$(PYTHON_EXE) flow/gds.py $(BBMUX_BUILD)/final/bbmux_chip.def $(BBMUX_BUILD)/final/bbmux_chip.gds --work $(BBMUX_BUILD)/gds)
 
+# hand-off views of the final database: GDS, LEF, Liberty, netlists, SPEF and SDC
+# The target reads the final outputs as they are and builds no stage, so that views can be made
+# from a database built elsewhere. Modes and corners are those of the sign-off configuration.
+SIGNOFF_CONFIG := signoff/bbmux.toml
+VIEWS_DIR = $(BBMUX_BUILD)/views
+VIEW_MODES = $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); print(" ".join(m["name"] + "=" + ":".join(m["sdc"]) for m in config["mode"]))')
+VIEW_CORNERS = $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); print(" ".join(c["name"] + "=" + c["role"] for c in config["corner"]))')
+VIEW_SCRIPTS := scripts/views.sh scripts/views.tcl scripts/views_liberty.tcl scripts/check_views.tcl scripts/check_views.py scripts/layout.tcl
+
+views:
+	@for file in $(FINAL).odb $(FINAL).def $(FINAL).gds; do \
+		[ -f $$file ] || { echo "views: $$file does not exist, so the final database must be built first (make gds)"; exit 1; }; \
+	done
+	$(call stage,views,$(FINAL).odb $(FINAL).def $(FINAL).gds $(VIEW_SCRIPTS) $(wildcard build/signoff/bbmux/parasitics/*.spef) $(SDC) $(FLOW_CONFIG) flow/bondpad_bbmux.lef $(SIGNOFF_CONFIG),$(PNR_VERSION) $(VIEW_MODES) $(VIEW_CORNERS),$(VIEWS_DIR)/summary.txt,\
+		BBMUX_PNR="$(PNR) $(PNR_OPTIONS)" BBMUX_VIEW_MODES="$(VIEW_MODES)" BBMUX_VIEW_CORNERS="$(VIEW_CORNERS)" scripts/views.sh)
+	@cat $(VIEWS_DIR)/summary.txt
+
 # equivalence of the last netlist of the flow with the RTL
 LAST_LAYOUT := $(lastword $(wildcard $(BBMUX_BUILD)/floorplan/floorplan.odb $(BBMUX_BUILD)/pdn/pdn.odb $(BBMUX_BUILD)/place/place.odb $(BBMUX_BUILD)/cts/cts.odb $(BBMUX_BUILD)/route/route.odb $(BBMUX_BUILD)/eco/eco.odb))
 EQ_DIR := $(BBMUX_BUILD)/equiv
@@ -135,10 +152,10 @@ test:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# the whole sign-off, then the project's own layout checks, which run whatever sign-off found;
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the whole sign-off, then the project's own layout checks and the hand-off views, which run
+# whatever sign-off found; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: gds
-	@status=0; $(SIGNOFF) run signoff/bbmux.toml $(SIGNOFF_FLAGS) || status=$$?; $(MAKE) checks || status=1; exit $$status
+	@status=0; $(SIGNOFF) run signoff/bbmux.toml $(SIGNOFF_FLAGS) || status=$$?; $(MAKE) checks || status=1; $(MAKE) views || status=1; exit $$status
 
 clean:
 	rm -rf $(BBMUX_BUILD) build/signoff-ci build/signoff-early

@@ -8,7 +8,7 @@ ACTIVITY   = $(CHECKS_DIR)/workload.saif
 
 CHECKS = scan_shift xcheck clock_tree utilization spares spare_picture fill_check tm2_spacing pad_list activity ir_report
 
-.PHONY: checks check-cases $(addprefix check-,$(CHECKS))
+.PHONY: checks check-cases check-view-cases $(addprefix check-,$(CHECKS))
 
 # Each check takes up to all of THREADS, so they run one at a time under make -j too
 .NOTPARALLEL: checks
@@ -162,3 +162,27 @@ check-cases:
 		echo "check-cases: $$(sort -u $(CASES_DIR)/missed | wc -l) cases not caught: $$(sort -u $(CASES_DIR)/missed | tr '\n' ' ')"; exit 1; \
 	fi
 	@echo "check-cases: every case was caught"
+
+# Bad views, each with the result that must fail on it. The views must have been made first.
+VIEW_CASES = gds lef_pins lef_pad_ports lef_read liberty_typ_1p20V_25C_arcs liberty_fast_1p32V_m40C_conditions \
+             liberty_order spef_slow_1p08V_125C_nets spef_corners netlist_functional sdc_read_shift
+VIEW_CASES_DIR = $(CASES_DIR)/views
+
+check-view-cases:
+	@rm -rf $(VIEW_CASES_DIR)
+	python3 tests/cases/broken_views.py $(VIEWS_DIR) $(VIEW_CASES_DIR)/bbmux $(BBMUX_BUILD)/final
+	@status=0; \
+	BBMUX_BUILD=$(VIEW_CASES_DIR)/bbmux BBMUX_VIEW_MODES="$(VIEW_MODES)" BBMUX_VIEW_CORNERS="$(VIEW_CORNERS)" \
+		$(LAYOUT_RUN) scripts/check_views.tcl > $(VIEW_CASES_DIR)/check.log 2>&1 && status=1; \
+	python3 scripts/check_views.py $(VIEW_CASES_DIR)/bbmux/views $(VIEW_CASES_DIR)/bbmux/final/$(TOP).def \
+		--corners $(VIEW_CORNERS) --modes $(VIEW_MODES) >> $(VIEW_CASES_DIR)/check.log 2>&1 && status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL case views: a check passed the bad views"; fi; \
+	for result in $(VIEW_CASES); do \
+		if grep -q "^FAIL $$result:" $(VIEW_CASES_DIR)/check.log; then \
+			echo "PASS case views: $$(grep -m1 "^FAIL $$result:" $(VIEW_CASES_DIR)/check.log)"; \
+		else \
+			echo "FAIL case views: no 'FAIL $$result' in $(VIEW_CASES_DIR)/check.log"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-view-cases: not every bad view was caught"; exit 1; fi; \
+	echo "check-view-cases: every bad view was caught"

@@ -577,6 +577,113 @@ figure.
 Hand-off views
 --------------
 
-**Placeholder.** This section is not yet written. It will list the views that
-chip integration receives (layout, abstracts, timing models, netlist,
-parasitics and constraints), the file of each and the command that builds it.
+``make views`` writes the views that chip integration uses into
+``build/bbmux/views/``. It reads the final database as it stands and builds no
+stage, and ``make signoff`` runs it after the layout checks. The corners and
+modes are those of the sign-off configuration, so a mode added there (capture,
+for example) gets its SDC view on the next run. Every file is named after the
+top cell, ``bbmux_chip``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - GDS
+     - ``bbmux_chip.gds``
+     - the merged layout with pad ring, seal ring and metal fill, a link to the
+       file that sign-off reads
+   * - LEF
+     - ``bbmux_chip.lef``
+     - abstract of the die for a package or a larger assembly
+   * - Liberty
+     - ``bbmux_chip_<corner>.lib``
+     - timing model at the pins in functional mode, for each of
+       ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - Verilog
+     - ``bbmux_chip.v``
+     - netlist for gate-level simulation, without the physical-only cells
+   * - Verilog
+     - ``bbmux_chip_physical.v``
+     - netlist of every instance with its supply connections, for LVS and
+       power-aware simulation
+   * - SPEF
+     - ``bbmux_chip_<corner>.spef``
+     - parasitics of the final layout for each corner
+   * - SDC
+     - ``bbmux_chip_<mode>.sdc``
+     - constraints of each mode as the final database reads them
+
+The LEF abstract has one pin for each port. Its ports are the 64 bond pads on
+Metal5, so the four supply pins carry several each (6 for ``VDD`` and ``VSS``,
+5 for ``IOVDD`` and ``IOVSS``). Every routing layer is obstructed over the whole
+die, and Metal5 everywhere except the pads.
+
+The physical-only cells are found by their LEF class: fillers and decap, the
+antenna diode, pad-ring fillers and corners, and the bond pads. The design has
+no tap cells, since the kit's cells need none.
+
+We extract the parasitics once with the flow's rules. The slow corner scales
+their capacitance by 1.12 (maximum RC) and the fast one by 0.88 (minimum RC),
+with resistance at its nominal value, which is how sign-off builds its own
+corners. The three files differ only in their ``*C_UNIT`` line. The
+extraction is the layout tool's, so its values are close to sign-off's but not
+the same.
+
+The SDC views are written after the committed constraints are read on the final
+database. They are flat, name every port and cell, and set every clock as
+propagated, since the clock tree is built.
+
+Each Liberty model comes from a session that loads only its own corner's
+libraries and SPEF, because the fast model picks up the slow corner's delays
+when several corners are loaded. The model leaves out the following, which the
+user must allow for:
+
+- Only the functional mode is modelled. ``test_mode`` and ``scan_en`` are held
+  low, so they have no arcs, and scan shift and BIST have no model.
+- The board's driving cell of the constraints is not applied, so input arcs
+  are indexed by the transition at the pad and the user's own driver is
+  counted once.
+- Path exceptions with ``-to`` or ``-through`` are dropped, so the user must
+  apply them again: the two-cycle paths from ``clk`` to the output port and
+  from ``out_req``, and the crossing bound from ``spi_cs_n`` into ``clk``.
+  The setup checks of ``out_req`` and ``spi_cs_n`` are then tighter than the
+  chip needs.
+- Every output, ``out_clk`` included, is timed from ``clk``. The skew of
+  ``out_data`` against ``out_clk`` is the difference of the two arcs.
+- The model carries no power tables, and no crosstalk or noise figures.
+
+``make views`` checks its own outputs and stops with a failure if any check
+misses. The results are in ``views/summary.txt``, with the run time of each
+step. ``make check-view-cases`` runs the same checks on a copy of the views
+with a fault in each view, and every fault must be caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+   * - GDS
+     - the link resolves to the GDS that sign-off reads, with a GDS header
+   * - LEF
+     - die size, one pin for every port of the DEF, one port on each of the 64
+       bond pads, the obstructions cover the die less the pads and no pin lies
+       under one, and the abstract reads back as a master with every pin
+   * - Liberty
+     - voltage and temperature of the corner, every signal port a pin with an
+       arc (the two straps aside), the latest clock-to-output delay falling
+       from slow to typical to fast, and each file reads back in the timer
+   * - Verilog
+     - the physical netlist holds every instance of the DEF and the other
+       every instance but the physical-only ones, so the two differ by
+       exactly those
+   * - SPEF
+     - every routed net of the DEF, the corner's capacitance unit, and the
+       same parasitics at every corner
+   * - SDC
+     - a clock in each mode, and the file reads back and writes out
+       unchanged
+
+The README gives the sign-off status and the measured figures against the
+targets, and lists whatever is still open.
