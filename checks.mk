@@ -114,7 +114,8 @@ check-ir_report: check-activity
 
 # Bad-input cases, each made from the final layout, whose check must fail on the result named.
 # The good layout may fail spare reach already, so the spare case must also leave more points
-# out of reach than the good layout.
+# out of reach than the good layout. The late SRAM clock is timed with the final layout's
+# parasitics, so the nets of its delay cells fail annotation as well.
 #   $(call run_case,NAME,COMMAND,RESULT)
 define run_case
 	@mkdir -p $(CASES_DIR)
