@@ -100,3 +100,14 @@ each run that decided something is linked in the last column.
      - 0 DRC, 0 router
      - 730,811 standard cells
      - :doc:`r5_clean_rebuild`
+   * - R7
+     - 6184704 (layout of R6)
+     - no flow run: the capture mode's timing, the clock check on sign-off's
+       parasitics and the spi_miso pad trials, on R6's layout
+     - as R6; capture hold -1.728 (``out_req``)
+     - not run
+     - as R6 (spi_miso +2.496)
+     - not run
+     - not run
+     - not run
+     - :doc:`r7_spi_miso`, :doc:`r7_clock_skew`

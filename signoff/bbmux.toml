@@ -72,10 +72,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
 
-# The board's 10 pF lies beyond the output pads' own Liberty limits, though within their tables
+# The board's 10 pF lies beyond the output pads' own Liberty limits, and the tri-state pad's tables end at it
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad"]
-reason = "the modulator and SPI master present 10 pF, above the pad cells' max_capacitance of 0.7 to 2.6 pF; their delay tables reach 30 pF"
+reason = "the modulator and the SPI master present 10 pF, above the max_capacitance of sg13g2_IOPadOut16mA (2.10 pF at the slow corner to 6.50 pF at the fast one) and of sg13g2_IOPadTriOut16mA (2.22 to 6.50 pF). The delay tables of sg13g2_IOPadOut16mA end at 15 pF and those of sg13g2_IOPadTriOut16mA at 10 pF, so spi_miso's 10.25 pF lies beyond its tables and is listed as pending"
 
 # The input capture registers hang on the first level of the in_clk tree
 [[timing.offset]]
