@@ -6,7 +6,7 @@ FINAL      = $(BBMUX_BUILD)/final/$(TOP)
 LAYOUT_RUN = $(PNR) $(PNR_OPTIONS)
 ACTIVITY   = $(CHECKS_DIR)/workload.saif
 
-CHECKS = scan_shift xcheck clock_tree utilization spares spare_picture fill_check tm2_spacing pad_list activity ir_report
+CHECKS = scan_shift xcheck clock_tree utilization cell_breakdown spares spare_picture fill_check tm2_spacing pad_list activity ir_report
 
 .PHONY: checks check-cases check-view-cases $(addprefix check-,$(CHECKS))
 
@@ -70,6 +70,9 @@ check-clock_tree:
 
 check-utilization:
 	$(call run_check,utilization,BBMUX_CHECK_LAYOUT=$(FINAL).odb $(LAYOUT_RUN) scripts/utilization.tcl)
+
+check-cell_breakdown:
+	$(call run_check,cell_breakdown,BBMUX_CHECK_LAYOUT=$(FINAL).odb $(LAYOUT_RUN) scripts/cell_breakdown.tcl)
 
 check-spares:
 	$(call run_check,spares,BBMUX_CHECK_LAYOUT=$(FINAL).odb BBMUX_CHECK_DIR=$(CHECKS_DIR) $(LAYOUT_RUN) scripts/spares.tcl)
@@ -137,6 +140,8 @@ check-cases:
 	$(call run_case,late_sram_clock,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/late_sram_clock.odb $(LAYOUT_RUN) scripts/clock_tree.tcl,(insertion|skew))
 	BBMUX_CASE_IN=$(FINAL).odb BBMUX_CASE_OUT=$(CASES_DIR)/missing_macro.odb $(PNR) $(PNR_OPTIONS) tests/cases/missing_macro.tcl > $(CASES_DIR)/missing_macro.make.log 2>&1
 	$(call run_case,missing_macro,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/missing_macro.odb $(LAYOUT_RUN) scripts/utilization.tcl,utilization)
+	BBMUX_CASE_IN=$(FINAL).odb BBMUX_CASE_OUT=$(CASES_DIR)/stray_cell.odb $(PNR) $(PNR_OPTIONS) tests/cases/stray_cell.tcl > $(CASES_DIR)/stray_cell.make.log 2>&1
+	$(call run_case,stray_cell,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/stray_cell.odb $(LAYOUT_RUN) scripts/cell_breakdown.tcl,categories)
 	tclsh tests/cases/missing_spare_group.tcl $(FINAL).def $(CASES_DIR)/missing_spare_group.def
 	$(call run_case,missing_spare_group,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/missing_spare_group.def BBMUX_CHECK_DIR=$(CASES_DIR)/spares $(LAYOUT_RUN) scripts/spares.tcl,reach)
 	@BBMUX_CHECK_LAYOUT=$(FINAL).odb BBMUX_CHECK_DIR=$(CASES_DIR)/spares_good $(LAYOUT_RUN) scripts/spares.tcl > $(CASES_DIR)/spares_good.log 2>&1 || true
