@@ -72,9 +72,9 @@ route: cts
 	$(call stage,route,$(BBMUX_BUILD)/cts/cts.odb $(SDC) $(FLOW_CONFIG) flow/route_common.tcl flow/route.tcl,$(PNR_VERSION) $(PNR_HOLD_OPTIONS),$(BBMUX_BUILD)/route/route.odb,\
 		$(PNR) $(PNR_OPTIONS) flow/route.tcl)
 
-# the scripted ECO round on the routed database, with sign-off's parasitics when they exist
+# the scripted ECO round on the routed database
 eco: route
-	$(call stage,eco,$(BBMUX_BUILD)/route/route.odb $(SDC) $(FLOW_CONFIG) flow/route_common.tcl flow/eco.tcl $(wildcard build/signoff/bbmux/parasitics/*.spef),$(PNR_VERSION) $(PNR_HOLD_OPTIONS),$(BBMUX_BUILD)/eco/eco.odb,\
+	$(call stage,eco,$(BBMUX_BUILD)/route/route.odb $(SDC) $(FLOW_CONFIG) flow/route_common.tcl flow/eco.tcl,$(PNR_VERSION) $(PNR_HOLD_OPTIONS),$(BBMUX_BUILD)/eco/eco.odb,\
 		$(PNR) $(PNR_OPTIONS) flow/eco.tcl)
 
 # final database with fillers and supplies, then the merged GDS with seal ring and fill

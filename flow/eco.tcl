@@ -11,21 +11,10 @@ source [file join [file dirname [info script]] route_common.tcl]
 set delay_cell sg13g2_dlygate4sd3_1
 
 # Parasitics
-# Sign-off's own extraction of the last layout is used where it has run, since our extraction
-# reads the rules at their nominal values. Otherwise the routed wires are extracted here.
-set spef_dir build/signoff/bbmux/parasitics
-set slow_spef $spef_dir/slow_1p08V_125C.spef
-set fast_spef $spef_dir/fast_1p32V_m40C.spef
-if {[file exists $slow_spef] && [file exists $fast_spef]} {
-    read_spef -name slow_rc $slow_spef
-    read_spef -name fast_rc $fast_spef
-    define_scenes slow_rc fast_rc
-    puts "eco: parasitics from sign-off, $spef_dir"
-} else {
-    define_scenes
-    extract_parasitics -ext_model_file $rules_file -for_timing
-    puts "eco: parasitics from our own extraction"
-}
+# The routed wires are extracted here. Sign-off's own parasitics belong to the last final layout,
+# which the round is about to change, so reading them made a rerun depend on the run before.
+define_scenes
+extract_parasitics -ext_model_file $rules_file -for_timing
 report_slack eco "routed"
 
 # The pins of every signal net and the place of every cell, to find what the round changes

@@ -192,6 +192,95 @@ set_max_fanout 8 [current_design]
 estimate_parasitics -placement
 repair_design
 
+# Tie cells
+# Repair gives each constant pin a tie cell of its own, over 2,000 of them, nearly all on the
+# SRAMs' BIST, mask and delay pins. One tie now drives up to eight neighbouring pins of one macro,
+# as the Liberty fanout limit allows, and is held so that later repair leaves the groups alone.
+proc tie_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+array set tie_groups {}
+set ties_before 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master]} {
+        continue
+    }
+    incr ties_before
+    set net [[tie_output $inst] getNet]
+    if {$net == "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] == $inst} {
+            continue
+        }
+        set load [$iterm getInst]
+        set group [expr {[[$load getMaster] isBlock] ? [$load getName] : "core"}]
+        lappend tie_groups($master,$group) $iterm
+    }
+}
+
+set tie_fanout 8
+set ties_kept {}
+foreach key [lsort [array names tie_groups]] {
+    set master [lindex [split $key ,] 0]
+    set keyed {}
+    foreach iterm $tie_groups($key) {
+        set box [$iterm getBBox]
+        lappend keyed [list $iterm [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+    }
+    set loads {}
+    foreach entry [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {
+        lappend loads [lindex $entry 0]
+    }
+    for {set i 0} {$i < [llength $loads]} {incr i $tie_fanout} {
+        set chunk [lrange $loads $i [expr {$i + $tie_fanout - 1}]]
+        set tie [odb::dbInst_create $block [$db findMaster $master] tie_shared_[llength $ties_kept]]
+        set net [odb::dbNet_create $block tie_shared_net_[llength $ties_kept]]
+        [tie_output $tie] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $chunk {
+            $iterm disconnect
+            $iterm connect $net
+            set box [$iterm getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set x [expr {min(max($sum_x / [llength $chunk], [$core xMin]), [$core xMax] - [[$tie getBBox] getDX])}]
+        set y [expr {min(max($sum_y / [llength $chunk], [$core yMin]), [$core yMax] - [[$tie getBBox] getDY])}]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        lappend ties_kept $tie
+    }
+}
+
+# The old ties and their nets now drive nothing.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match tie_shared_* [$inst getName]]} {
+        continue
+    }
+    set net [[tie_output $inst] getNet]
+    if {$net == "NULL" || [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$net != "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+foreach tie $ties_kept {
+    set_dont_touch [list [$tie getName] [[[tie_output $tie] getNet] getName]]
+}
+global_connect
+puts "place: $ties_before tie cells after repair, [llength $ties_kept] shared ones in their place"
+
 # Clock domain of each scan flop: the pads reached back through buffers, clock gates and clock muxes
 # In shift mode every clock mux picks clk, so a flop behind a mux counts in its other source's domain.
 proc driver_of {net} {
