@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Every fault that
 could be shown with a failing case is listed below with its severity, the fix
 now in the BBMUX specification, and the test or run that covers it. Cases R1 to
-R14 come from the review of the plan, and S1 to S4 from the review of the later
-changes to the scheduler, the test modes and BIST. Tests are runs of the
+R14 come from the review of the plan, S1 to S4 from the review of the later
+changes to the scheduler, the test modes and BIST, and T1 to T5 from the review
+of the capture timing mode, which read only the specification and the change. Tests are runs of the
 testbench ``bbmux_tb`` selected with ``+test=NAME``.
 
 .. list-table::
@@ -183,14 +184,12 @@ testbench ``bbmux_tb`` selected with ``+test=NAME``.
        ``scan_en`` low every domain runs on ``clk``, so the FIFO and SPI
        crossings become same-edge paths.
      - moderate
-     - Planned, not yet done: a fourth timing mode, ``capture``, at 25 MHz
-       without the asynchronous exceptions. No constraints for it exist yet,
-       so the capture cycle is still untimed. A trial on the layout of run R2,
-       with ``scan_en`` left free in the shift constraints, read a hold slack
-       of -1.48 ns (ports at 0 ns of minimum input delay and SRAM inputs) and
-       6,715 scan-enable pins without a constraint, so the mode needs its own
-       port budgets and hold repair in the flow.
-     - None yet; open in the README.
+     - A fourth timing mode, ``capture``, at 25 MHz without the asynchronous
+       exceptions (BBMUX specification, "Test"). On R6's layout it read one
+       miss, ``out_req`` into its capture register at -1.728 ns (slow corner,
+       run R7). Hold repair in the flow now covers ``capture`` and ``shift``
+       beside ``func``, and R8's layout met hold in ``capture`` by 0.104 ns.
+     - sign-off ``slack`` in ``capture`` at every corner (runs R8 onward)
    * - S4
      - The input-port reset could be released during BIST, so packets entered
        while the buffer was being flushed.
@@ -198,3 +197,53 @@ testbench ``bbmux_tb`` selected with ``+test=NAME``.
      - The input-port reset is ``CTRL.IN_RESET`` or BIST busy, combined in
        hardware in ``bbmux_core``.
      - ``+test=bist``
+   * - T1
+     - Every input is timed from 0 ns after the ``clk`` edge in ``capture``, and
+       an input that goes straight to a register then needs hold delay that
+       stays in ``func``. For ``out_req`` the delay comes out of its ``func``
+       setup budget.
+     - moderate
+     - The window stays, because the specification's capture timing puts every
+       port at 0 to 10 ns against ``clk``. Only ``out_req`` missed (-1.728 ns,
+       R7), and the hold repair's delay on it leaves its ``func`` setup
+       positive. The in_clk and SPI inputs met hold in ``capture`` without
+       buffers.
+     - sign-off ``slack``, ``func`` and ``capture``, every corner
+   * - T2
+     - ``scan_en`` was a constant in every timing mode, so its fall ahead of
+       the capture edge and its rise after it were timed nowhere. With
+       ``scan_en`` free in ``capture`` on R6's layout, about 6,600 scan enables
+       and clock-gate test pins missed hold, by up to 1.87 ns at the slow
+       corner and 0.80 ns at the fast one (R7).
+     - moderate
+     - ``capture`` takes ``scan_en`` as an input with the 0 to 10 ns window,
+       and six delay cells right behind its pad, ahead of its buffer tree,
+       close the gap for every pin at once (+0.49 ns after the last cell in
+       the flow's estimate).
+     - sign-off ``slack`` in ``capture`` (R8: hold +0.104 ns, fast corner)
+   * - T3
+     - The ``rst_n`` procedure could not be turned into a test program: high
+       "until after the capture pulse" ended before the last unload, and the
+       pulse width and the release before the first shift edge were missing.
+     - moderate
+     - ``rst_n`` low for at least 40 ns with ``clk`` stopped, released at
+       least 40 ns before the first shift edge, high until the last pattern
+       is unloaded (BBMUX specification, "Test").
+     - the ``shift`` mode's 40 ns bound from ``rst_n``, sign-off
+       ``constrained`` and ``slack``
+   * - T4
+     - The specification left the tester's clock waveform, the list of timed
+       inputs, the static ``test_mode``, ``in_clk`` and ``spi_sclk``, and the
+       high-impedance ``spi_miso`` open.
+     - minor
+     - Stated in the BBMUX specification, "Test": 50% duty, at least 40 ns in
+       every cycle, every input but ``clk``, ``rst_n`` and ``test_mode`` in
+       the window, ``spi_miso`` masked while ``spi_cs_n`` is high.
+     - the ``capture`` constraints, sign-off ``sdc`` and ``exceptions``
+   * - T5
+     - The flow's lists of timing scenes named the modes one by one, so a
+       mode added later could miss hold repair or the bond-pad load.
+     - minor
+     - The clock-tree and routing scripts build their scenes from one list of
+       scan modes.
+     - the stage logs of R8, which report every scene
