@@ -41,3 +41,13 @@ SCAN_SIM     := $(NETLIST_SIM) --top bbmux_scan_tb
 
 # the workload test on the final netlist, writing the switching activity of its nets as SAIF to $(1)
 WORKLOAD_SIM  = $(NETLIST_SIM) --top bbmux_tb $(KIT_SIM_MODELS) +test=workload --activity $(1) --activity-scope bbmux_tb.dut
+
+# the testbench on the RTL and on the final netlist, on THREADS threads
+BENCH_RTL_SIM     = poppy sim --seed 1 --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --top bbmux_tb $(KIT_SIM_MODELS)
+BENCH_NETLIST_SIM = $(NETLIST_SIM) --threads $(THREADS) --build-threads $(THREADS) --top bbmux_tb $(KIT_SIM_MODELS)
+
+# every flop of the chip starts from a value drawn from the seed $(1)
+RANDOM_START = --two-state=random:$(1) --two-state-module bbmux_chip
+
+# a second top module beside the testbench, for the bad-input cases
+SECOND_TOP = --top $(1)
