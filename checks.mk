@@ -6,12 +6,13 @@ FINAL      = $(BBMUX_BUILD)/final/$(TOP)
 LAYOUT_RUN = $(PNR) $(PNR_OPTIONS)
 ACTIVITY   = $(CHECKS_DIR)/workload.saif
 
-CHECKS = scan_shift xcheck clock_tree utilization cell_breakdown spares spare_picture fill_check tm2_spacing pad_list activity ir_report
+CHECKS = scan_shift xcheck clock_tree utilization cell_breakdown spares spare_picture fill_check tm2_spacing pad_list activity ir_report \
+         bist_netlist resets_random_rtl resets_random_netlist
 
-.PHONY: checks check-cases check-view-cases $(addprefix check-,$(CHECKS))
+.PHONY: checks check-cases check-view-cases $(addprefix check-,$(CHECKS)) bist-netlist resets-random
 
 # Each check takes up to all of THREADS, so they run one at a time under make -j too
-.NOTPARALLEL: checks
+.NOTPARALLEL: checks resets-random
 
 # One check with its log, exit status and run time in $(CHECKS_DIR). The recipe itself never
 # fails, so that every check runs; the summary gives the verdict.
@@ -40,10 +41,10 @@ checks: $(addprefix check-,$(CHECKS))
 			echo "FAIL $$check: no result in $$check.log"; \
 		fi; \
 	done > $(CHECKS_DIR)/summary.txt
-	@{ echo; echo "check          exit  seconds"; \
+	@{ echo; echo "check                  exit  seconds"; \
 	for check in $(CHECKS); do \
 		if [ -f $(CHECKS_DIR)/$$check.status ]; then read status seconds < $(CHECKS_DIR)/$$check.status; else status=-; seconds=-; fi; \
-		printf "%-14s %4s %8s\n" $$check $$status $$seconds; \
+		printf "%-22s %4s %8s\n" $$check $$status $$seconds; \
 	done; } >> $(CHECKS_DIR)/summary.txt
 	@cat $(CHECKS_DIR)/summary.txt
 	@failed=$$(grep -c '^FAIL ' $(CHECKS_DIR)/summary.txt); \
@@ -115,7 +116,41 @@ check-ir_report: check-activity
 		BBMUX_CHECK_LAYOUT=$(FINAL).odb BBMUX_CHECK_DIR=$(CHECKS_DIR) BBMUX_ACTIVITY=$(ACTIVITY) BBMUX_ACTIVITY_SCOPE=bbmux_tb/dut \
 		$(LAYOUT_RUN) scripts/ir_report.tcl)
 
-# Bad-input cases, each made from the final layout, whose check must fail on the result named.
+# memory BIST on the final netlist, with a result for each SRAM
+check-bist_netlist:
+	$(call run_check,bist_netlist,BBMUX_SIM="$(BENCH_NETLIST_SIM)" scripts/bist_netlist.sh $(FINAL).v)
+
+# the resets test with every flop of the chip starting from a random value
+START_SEED = 7
+
+check-resets_random_rtl:
+	$(call run_check,resets_random_rtl,\
+		echo "INFO resets_random_rtl: every flop of bbmux_chip starts from a random value drawn with seed $(START_SEED)"; \
+		BBMUX_SIM="$(BENCH_RTL_SIM) $(call RANDOM_START,$(START_SEED))" scripts/bench_test.sh resets_random_rtl resets $(RTL))
+
+check-resets_random_netlist:
+	$(call run_check,resets_random_netlist,\
+		echo "INFO resets_random_netlist: every flop of bbmux_chip starts from a random value drawn with seed $(START_SEED)"; \
+		BBMUX_SIM="$(BENCH_NETLIST_SIM) $(call RANDOM_START,$(START_SEED))" scripts/bench_test.sh resets_random_netlist resets $(FINAL).v)
+
+# These checks alone, failing where the summary of checks would
+#   $(call check_verdict,NAME)
+define check_verdict
+	@grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_DIR)/$(1).log || true
+	@read status seconds < $(CHECKS_DIR)/$(1).status; \
+	if [ "$$status" -ne 0 ] || grep -q '^FAIL ' $(CHECKS_DIR)/$(1).log || ! grep -q '^PASS ' $(CHECKS_DIR)/$(1).log; then \
+		echo "$(1): failed, log in $(CHECKS_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+bist-netlist: check-bist_netlist
+	$(call check_verdict,bist_netlist)
+
+resets-random: check-resets_random_rtl check-resets_random_netlist
+	$(call check_verdict,resets_random_rtl)
+	$(call check_verdict,resets_random_netlist)
+
+# Bad-input cases, each made from the final layout or the RTL, whose check must fail on the result named.
 # The good layout may fail spare reach already, so the spare case must also leave more points
 # out of reach than the good layout. The late SRAM clock is timed with the final layout's
 # parasitics, so the nets of its delay cells fail annotation as well.
@@ -164,6 +199,15 @@ check-cases:
 		$(call WORKLOAD_SIM,$(ACTIVITY)) $(FINAL).v model/bbmux_ref_pkg.sv tb/bbmux_tb.sv > $(CASES_DIR)/activity.log 2>&1 || true; \
 	fi
 	$(call run_case,one_supply_pad,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/one_supply_pad.odb BBMUX_CHECK_DIR=$(CASES_DIR)/ir BBMUX_ACTIVITY=$(ACTIVITY) $(LAYOUT_RUN) scripts/ir_report.tcl,sources VDD)
+	$(call run_case,bist_stuck_bit,\
+		BBMUX_SIM="$(BENCH_NETLIST_SIM) $(call SECOND_TOP,bbmux_sram_fault) +fault_macro=5" \
+		scripts/bist_netlist.sh $(FINAL).v tests/bist/bbmux_sram_fault.sv,bist_netlist: 9 of 10 SRAMs passed .* and u_core.u_buffer.g_macro.5..u_sram.u_macro failed)
+	$(call run_case,stuck_core_reset,\
+		BBMUX_SIM="$(BENCH_RTL_SIM) $(call RANDOM_START,$(START_SEED)) $(call SECOND_TOP,bbmux_stuck_core_reset)" \
+		scripts/bench_test.sh resets_random_rtl resets $(RTL) tests/resets/bbmux_stuck_core_reset.sv,resets_random_rtl: test resets ended with status [0-9]+ and .BENCH FAIL.)
+	$(call run_case,lost_register_reset,\
+		BBMUX_SIM="$(BENCH_NETLIST_SIM) $(call RANDOM_START,$(START_SEED)) $(call SECOND_TOP,bbmux_lost_reset)" \
+		scripts/bench_test.sh resets_random_netlist resets $(FINAL).v tests/resets/bbmux_lost_reset.sv,resets_random_netlist: .*register 0x02 reads)
 	@if [ -f $(CASES_DIR)/missed ]; then \
 		echo "check-cases: $$(sort -u $(CASES_DIR)/missed | wc -l) cases not caught: $$(sort -u $(CASES_DIR)/missed | tr '\n' ' ')"; exit 1; \
 	fi

@@ -101,8 +101,9 @@ versions and the step each one runs. The IHP SG13G2 kit is read from
 | `make route` | synthesis, floorplan, scan, power grid, placement, clock tree, routing |
 | `make eco` | the scripted ECO round on the routed database |
 | `make signoff` | the flow to the merged GDS (`make gds`), the whole `signoff run`, then `make checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make checks` | the project's own checks on the final layout: scan shift through every chain, the four-state run, clock insertion, skew and clock-path slew, utilization, spare reach and share with the spare map, decap and filler coverage, TopMetal2 wide-line spacing, the pad list and the IR report with both BIST rows, into `build/bbmux/checks/` |
-| `make check-cases` | each own check on its bad input from `tests/cases`, which must fail |
+| `make checks` | the project's own checks on the final layout: scan shift through every chain, the four-state run, clock insertion, skew and clock-path slew, utilization, spare reach and share with the spare map, decap and filler coverage, TopMetal2 wide-line spacing, the pad list, the IR report with both BIST rows, memory BIST on the final netlist with a result for each SRAM, and the resets test from a random start state on the RTL and the final netlist, into `build/bbmux/checks/` |
+| `make bist-netlist`, `make resets-random` | the BIST or random-start checks alone, failing on a failed result |
+| `make check-cases` | each own check on its bad input from `tests/cases`, `tests/bist` and `tests/resets`, which must fail |
 | `make unit-picture` | the final layout's placement with the standard cells coloured by unit, into `build/bbmux/checks/unit_placement.png` (R6's is [runs/unit_placement.png](runs/unit_placement.png)) |
 
 Every stage writes its database under `build/bbmux/<stage>/` and runs again
