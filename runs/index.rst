@@ -111,3 +111,33 @@ each run that decided something is linked in the last column.
      - not run
      - not run
      - :doc:`r7_spi_miso`, :doc:`r7_clock_skew`
+   * - R8
+     - f63b342 without the hold option
+     - merged GDS, sign-off timing only
+     - +0.754 (sign-off)
+     - 0.00
+     - +0.104 (sign-off, capture timed)
+     - 0
+     - 0 router
+     - 733,524 standard cells (40,201)
+     - :doc:`r8_capture_in_the_flow`
+   * - R9
+     - f63b342
+     - merged GDS, whole sign-off run, own checks, views
+     - +0.804 (sign-off)
+     - 0.00
+     - +0.072 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 716,450 standard cells (37,920)
+     - :doc:`r8_capture_in_the_flow`
+   * - R10
+     - 1581bb6
+     - merged GDS, sign-off timing only
+     - +0.898 (sign-off)
+     - 0.00
+     - +0.079 (sign-off)
+     - 0
+     - 0 router
+     - 704,100 standard cells (36,108)
+     - :doc:`r8_capture_in_the_flow`
