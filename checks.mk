@@ -150,6 +150,16 @@ resets-random: check-resets_random_rtl check-resets_random_netlist
 	$(call check_verdict,resets_random_rtl)
 	$(call check_verdict,resets_random_netlist)
 
+# timing windows at the pins, from sign-off's timing of the functional mode; PIN_WINDOWS_RUN
+# names the run in the table titles
+SIGNOFF_OUT = build/signoff/bbmux
+
+.PHONY: pin-windows
+pin-windows:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/pin_windows.py $(SIGNOFF_OUT) $(if $(PIN_WINDOWS_RUN),--run $(PIN_WINDOWS_RUN)) \
+		--work $(CHECKS_DIR)/pin_windows --out $(CHECKS_DIR)/pin_windows.rst
+
 # Bad-input cases, each made from the final layout or the RTL, whose check must fail on the result named.
 # The good layout may fail spare reach already, so the spare case must also leave more points
 # out of reach than the good layout. The late SRAM clock is timed with the final layout's
@@ -208,6 +218,10 @@ check-cases:
 	$(call run_case,lost_register_reset,\
 		BBMUX_SIM="$(BENCH_NETLIST_SIM) $(call RANDOM_START,$(START_SEED)) $(call SECOND_TOP,bbmux_lost_reset)" \
 		scripts/bench_test.sh resets_random_netlist resets $(FINAL).v tests/resets/bbmux_lost_reset.sv,resets_random_netlist: .*register 0x02 reads)
+	@mkdir -p $(CASES_DIR)/no_hold_report
+	cp -rs $(abspath $(SIGNOFF_OUT))/timing $(CASES_DIR)/no_hold_report/
+	rm $(CASES_DIR)/no_hold_report/timing/func/fast_1p32V_m40C/hold.rpt
+	$(call run_case,no_hold_report,python3 scripts/pin_windows.py $(CASES_DIR)/no_hold_report,pin_windows: .*has no hold.rpt)
 	@if [ -f $(CASES_DIR)/missed ]; then \
 		echo "check-cases: $$(sort -u $(CASES_DIR)/missed | wc -l) cases not caught: $$(sort -u $(CASES_DIR)/missed | tr '\n' ' ')"; exit 1; \
 	fi

@@ -237,10 +237,14 @@ padding-only frames.
 Timing at the pins
 ------------------
 
-The windows below come from the sign-off timing reports of run R6 in the
-functional mode. Each bound is the constraint of the interface document plus
-the worst slack over the pins of the group, so the real window is at least as
-good. Board skew between a clock trace and its data traces is not included.
+The windows below come from sign-off's timing of run R9 in the functional
+mode. ``make pin-windows`` prints them again from a sign-off folder. It times
+every port path with sign-off's own layout, parasitics and constraints, and
+fails unless its constraints are the ones sign-off timed and its slack at each
+output word matches sign-off's. Each bound is the constraint of the interface
+document plus the worst slack over the pins of the group, rounded to the safe
+side, so the real window is at least as good. Board skew between a clock trace
+and its data traces is not included.
 
 Output port
 ~~~~~~~~~~~
@@ -258,33 +262,49 @@ next ``out_clk`` rise.
      - Setup slack
      - Hold slack
    * - slow
-     - 7.1 to 7.9 ns
-     - 4.56 to 7.17 ns
-     - 3.751 ns
-     - 3.563 ns
+     - 6.99 to 7.75 ns
+     - 3.54 to 6.78 ns
+     - 4.137 ns
+     - 2.548 ns
    * - typical
-     - 4.4 to 4.9 ns
-     - 2.64 to 4.57 ns
-     - 6.351 ns
-     - 1.642 ns
+     - 4.30 to 4.77 ns
+     - 1.96 to 4.35 ns
+     - 6.567 ns
+     - 0.964 ns
    * - fast
-     - 3.0 to 3.3 ns
-     - 1.62 to 3.14 ns
-     - 7.775 ns
-     - 0.619 ns
+     - 2.95 to 3.28 ns
+     - 1.15 to 3.03 ns
+     - 7.895 ns
+     - 0.151 ns
 
 The words are ``out_data``, ``out_sof`` and ``out_valid``. The earliest change is
 1.0 ns plus the hold slack, and the latest is the 19.416 ns period less the
-8.5 ns output delay and the setup slack. Taken over all corners, a word is
-stable from 7.17 ns after the rise that launches it until 1.62 ns after the
-next rise, so the modulator has at least 12.25 ns of setup and 1.62 ns of hold
-at the pins. The worst pins are ``out_data[9]`` for setup and ``out_data[15]``
-(slow) and ``out_data[7]`` (fast) for hold.
+8.5 ns output delay and the setup slack. The ``out_clk`` delay is counted from
+the ``clk`` pin, so the board's own clock driver comes on top of it. Taken over
+all corners, a word is stable from 6.78 ns after the rise that launches it
+until 1.15 ns after the next rise, so the modulator has at least 12.63 ns of
+setup and 1.15 ns of hold at the pins. The worst pins are ``out_data[10]`` for
+setup and ``out_data[2]`` for hold, at every corner.
 
-``out_req`` may arrive up to 8.0 ns after the ``out_clk`` rise at its pin, with
-4.169 ns of setup slack at the slow corner and 6.882 ns at the typical corner.
+``out_req`` may arrive from 0 to 8.0 ns after the ``out_clk`` rise at its pin.
 It is sampled at the next ``out_clk`` rise (see the interface document,
 "Output frames").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``out_req`` setup slack
+     - ``out_req`` hold slack
+   * - slow
+     - 1.478 ns
+     - 7.955 ns
+   * - typical
+     - 5.198 ns
+     - 4.863 ns
+   * - fast
+     - 7.109 ns
+     - 3.316 ns
 
 Input port
 ~~~~~~~~~~
@@ -300,21 +320,24 @@ from 1.0 to 4.0 ns after the ``in_clk`` rise at the pins.
      - Hold slack
      - Accepted change, after the ``in_clk`` rise at its pin
    * - slow
-     - 1.935 ns
-     - 3.003 ns
-     - -2.00 to 5.93 ns
+     - 1.924 ns
+     - 2.974 ns
+     - -1.97 to 5.92 ns
    * - typical
-     - 3.332 ns
-     - 2.266 ns
-     - -1.27 to 7.33 ns
+     - 3.324 ns
+     - 2.249 ns
+     - -1.24 to 7.32 ns
    * - fast
-     - 4.125 ns
-     - 1.882 ns
-     - -0.88 to 8.12 ns
+     - 4.118 ns
+     - 1.872 ns
+     - -0.87 to 8.11 ns
 
-Over all corners the chip takes data that changes anywhere from 0.88 ns before
-to 5.93 ns after the ``in_clk`` rise that launches it. A source that keeps to
-the 1.0 to 4.0 ns budget therefore has 1.88 ns of margin at each end.
+The earliest accepted change is 1.0 ns less the hold slack, and the latest is
+4.0 ns plus the setup slack. Over all corners the chip takes data that changes
+anywhere from 0.87 ns before to 5.92 ns after the ``in_clk`` rise that launches
+it. A source that keeps to the 1.0 to 4.0 ns budget therefore has 1.87 ns of
+margin at the early end and 1.92 ns at the late end. The worst pins are
+``in_data[2]`` for setup and ``in_data[4]`` for hold, at every corner.
 
 SPI
 ~~~
@@ -328,12 +351,16 @@ SPI
      - Hold slack (slow, typical, fast)
    * - ``spi_mosi``, ``spi_cs_n``
      - 0 to 20 ns after the ``spi_sclk`` fall
-     - 0.861, 2.293, 3.104 ns
-     - 27.069, 26.291, 25.893 ns
+     - 0.804, 2.257, 3.081 ns
+     - 27.166, 26.340, 25.916 ns
+   * - ``spi_cs_n`` into the SPI reset (recovery and removal)
+     - as above
+     - 3.147, 3.703, 4.039 ns
+     - 25.808, 25.512, 25.329 ns
    * - ``spi_miso``
      - 20 ns output delay, 0 ns minimum
-     - 3.624, 5.914, 7.114 ns
-     - 6.756, 3.873, 2.496 ns
+     - 3.625, 5.914, 7.114 ns
+     - 6.757, 3.873, 2.496 ns
 
 The ``spi_mosi`` setup path at the slow corner is the worst path of the chip, so
 the master must keep to its 20 ns after the falling edge at 20 MHz.
@@ -568,11 +595,6 @@ These items are open at run R6. None changes the pinout or the register map.
    * - repeated blocks in the RTL
      - register decoders and lane logic listed by the duplicates tool
      - none, left as they are under the RTL freeze
-
-The ``out_req`` pin has no hold slack of its own in the reports, because the
-worst hold path into its capture register starts inside the chip. Its 0 ns
-minimum input delay is therefore checked only as part of that register's
-figure.
 
 Hand-off views
 --------------
