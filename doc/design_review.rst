@@ -205,8 +205,9 @@ testbench ``bbmux_tb`` selected with ``+test=NAME``.
      - moderate
      - The window stays, because the specification's capture timing puts every
        port at 0 to 10 ns against ``clk``. Only ``out_req`` missed (-1.728 ns,
-       R7), and the hold repair's delay on it leaves its ``func`` setup
-       positive. The in_clk and SPI inputs met hold in ``capture`` without
+       R7), and the hold repair's delay on it leaves its ``func`` setup at the
+       pin positive, +1.478 ns at the slow corner in R9 against 4.169 ns in
+       R6 (``make pin-windows``). The in_clk and SPI inputs met hold in ``capture`` without
        buffers.
      - sign-off ``slack``, ``func`` and ``capture``, every corner
    * - T2
