@@ -21,7 +21,7 @@ FLOW_CONFIG := $(wildcard flow/config.tcl)
 
 SYNTH_DIR := $(BBMUX_BUILD)/synth
 
-.PHONY: all synth floorplan place cts route eco finish gds views equiv bench early check-floorplan xcheck test signoff clean
+.PHONY: all synth floorplan place cts route eco finish gds views equiv bench proofs early check-floorplan xcheck test signoff clean
 
 all: place
 
@@ -121,6 +121,13 @@ endif
 # sign-off runs
 bench:
 	$(SIGNOFF) run signoff/bbmux.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+
+# proofs that surviving mutants change nothing at the core's ports, with the one on a
+# caught mutant that must fail; one proof engine a job
+PROOF_JOBS ?= 2
+
+proofs:
+	python3 tests/proofs/mutant_proofs.py --jobs $(PROOF_JOBS) --work $(BBMUX_BUILD)/proofs
 
 early: place
 	$(SIGNOFF) run signoff/bbmux.toml --early $(BBMUX_BUILD)/place/place.def --out build/signoff-early

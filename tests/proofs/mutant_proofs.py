@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+"""Proofs that surviving mutants change nothing at the core's ports."""
+
+import argparse
+import concurrent.futures
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = ROOT / "tests" / "proofs"
+
+# modules that every proof replaces by empty boxes
+BOXED = ("bbmux_chip", "bbmux_sram_sp", "bbmux_sram_tp", "bbmux_in_port", "bbmux_in_fifo",
+         "bbmux_spi")
+
+# modules that a proof keeps or replaces by free outputs
+OPTIONAL = ("bbmux_adapter", "bbmux_buffer", "bbmux_meta", "bbmux_model", "bbmux_sched",
+            "bbmux_framer", "bbmux_out_port", "bbmux_regs")
+
+TIMING = ("bbmux_sched", "bbmux_framer", "bbmux_out_port", "bbmux_meta")
+RELEASE = ("bbmux_meta", "bbmux_model")
+META = ("bbmux_meta",)
+FRAMER = ("bbmux_framer",)
+BUFFER = ("bbmux_buffer",)
+READ = ("bbmux_buffer", "bbmux_framer", "bbmux_out_port")
+
+# name, mutant, stream, properties, kept modules, expected verdict, what it shows
+PROOFS = [
+    ("timing", "MUTANT_NONE", 4, "ASSERT_TIMING", TIMING, "pass",
+     "advances 63 cycles apart and picks 63 cycles after one, metadata reads one cycle long"),
+    ("release", "MUTANT_NONE", 4, "ASSERT_RELEASE", RELEASE, "pass",
+     "a release only of a valid oldest entry"),
+    ("adv_count_4", "MUTANT_ADV_COUNT", 4, "", TIMING, "pass",
+     "rtl/bbmux_meta.sv:267, 'adv_count != 6'd0' stuck at 1 for stream 4"),
+    ("head_flight_4", "MUTANT_HEAD_FLIGHT", 4, "ASSUME_ENV", META, "pass",
+     "rtl/bbmux_meta.sv:322, head_flight of stream 4 set on an advance"),
+    ("oldest_flight_1", "MUTANT_OLDEST_FLIGHT", 1, "ASSUME_ENV", META, "pass",
+     "rtl/bbmux_meta.sv:363, oldest_flight of stream 1 set on an oldest event"),
+    ("head_issue_1", "MUTANT_HEAD_ISSUE", 1, "ASSUME_ENV", META, "pass",
+     "rtl/bbmux_meta.sv:124, head_issue of stream 1 also on a head grant of stream 0"),
+    ("oldest_return_5", "MUTANT_OLDEST_RETURN", 5, "ASSUME_ENV", META, "pass",
+     "rtl/bbmux_meta.sv:305, oldest_return of stream 5 without its read checks"),
+    ("read_pos", "MUTANT_READ_POS", 4, "", FRAMER, "pass",
+     "rtl/bbmux_framer.sv:388, read_pos_q never reset"),
+    ("read_q", "MUTANT_READ_Q", 4, "", BUFFER, "pass",
+     "rtl/bbmux_buffer.sv:139, read_q never reset"),
+    ("row_valid_0", "MUTANT_ROW_VALID", 4, "", READ, "pass",
+     "rtl/bbmux_buffer.sv:221, row_valid_q[0] inverted"),
+    ("oldest_load_4", "MUTANT_OLDEST_LOAD", 4, "ASSUME_ENV", META, "fail",
+     "rtl/bbmux_meta.sv:376, '!oldest_event' inverted for stream 4, caught by the testbench"),
+]
+
+
+def rtl_files():
+    design = json.loads((ROOT / "design.json").read_text())
+    return [ROOT / name for name in design["files"] if pathlib.Path(name).stem not in BOXED]
+
+
+def read_command(top, files, options=""):
+    sources = " ".join(str(f) for f in files)
+    return (f"read_slang --top {top} {options} --compat vcs --ignore-assertions "
+            f"--unroll-limit 100000 {sources}")
+
+
+def write_boxes(modules, work):
+    """Port declarations of the modules that this proof leaves free."""
+    text = []
+    for module in modules:
+        dump = work / f"box_{module}.v"
+        script = (f"read_verilog -sv -lib {HERE / 'bbmux_proof_boxes.v'}; "
+                  + read_command(module, [HERE / "bbmux_proof_cells.sv"] + rtl_files())
+                  + f"; blackbox {module}; write_verilog -blackboxes {dump}")
+        subprocess.run(["yosys", "-q", "-p", script], check=True, cwd=work)
+        found = re.search(rf"^module {module}\(.*?^endmodule", dump.read_text(), re.S | re.M)
+        if not found:
+            raise RuntimeError(f"no port list for {module}")
+        text.append(found.group(0))
+    boxes = work / "bbmux_proof_free.v"
+    boxes.write_text("\n\n".join(text) + "\n")
+    return boxes
+
+
+# The pick timing is inductive with its lemmas within eight steps, where the
+# property-directed engine was seen to run past 800 seconds.
+INDUCTION = ("timing",)
+
+
+def sby_text(proof, work, timeout):
+    name, mutant, stream, properties, kept, expect, text = proof
+    if name in INDUCTION:
+        engine = ["depth 8", "", "[engines]", "smtbmc z3"]
+    else:
+        engine = ["aigsmt z3", "", "[engines]", "abc pdr"]
+    free = [m for m in OPTIONAL if m not in kept]
+    boxes = write_boxes(free, work)
+    lemmas = "-D PICK_LEMMAS" if set(TIMING) <= set(kept) else ""
+    files = [f for f in rtl_files() if f.stem not in free]
+    lines = [
+        "[options]",
+        "mode prove",
+        f"timeout {timeout}",
+    ] + engine + [
+        "",
+        "[script]",
+        "read_verilog -sv -lib bbmux_proof_boxes.v",
+        "read_verilog -sv -lib bbmux_proof_free.v",
+        read_command("bbmux_mutant_proof",
+                     [pathlib.Path(n) for n in ("bbmux_proof_cells.sv", "bbmux_mutant_proof.sv")]
+                     + [pathlib.Path(f.name) for f in files],
+                     f"-D {mutant} {lemmas} -G STREAM={stream}"),
+        f"read_verilog -formal {' '.join('-D ' + p for p in properties.split())} bbmux_proof_top.v",
+        "hierarchy -top bbmux_proof_top",
+        "proc",
+        "cutpoint -blackbox",
+        "flatten",
+        "opt_clean",
+        "formalff -declockgate",
+        "opt_clean",
+        # part selects leave x in unreachable bits after mapping; any value serves
+        "techmap",
+        "opt -fast",
+        "setundef -anyseq",
+        "opt_clean",
+        "",
+        "[files]",
+    ]
+    lines += [str(f) for f in files]
+    lines += [str(HERE / n) for n in ("bbmux_proof_boxes.v", "bbmux_proof_cells.sv",
+                                      "bbmux_mutant_proof.sv", "bbmux_proof_top.v")]
+    lines.append(str(boxes))
+    return "\n".join(lines) + "\n"
+
+
+def run(proof, work, timeout):
+    name, mutant, stream, properties, kept, expect, text = proof
+    work = work / name
+    work.mkdir(parents=True, exist_ok=True)
+    config = work / f"{name}.sby"
+    config.write_text(sby_text(proof, work, timeout))
+    log = work / f"{name}.log"
+    with log.open("w") as out:
+        subprocess.run(["sby", "-f", str(config)], cwd=work, stdout=out,
+                       stderr=subprocess.STDOUT)
+    status_file = work / name / "status"
+    status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+
+    # only PASS proves, only FAIL refutes; anything else is no answer
+    if status == "PASS":
+        verdict = "pass"
+    elif status == "FAIL":
+        verdict = "fail"
+    else:
+        verdict = "none"
+    ok = verdict == expect
+    return name, expect, verdict, status, ok, text, log
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--work", default=str(ROOT / "build" / "proofs"))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    chosen = [p for p in PROOFS if not args.names or p[0] in args.names]
+    unknown = set(args.names) - {p[0] for p in PROOFS}
+    if unknown or not chosen:
+        print(f"unknown proofs: {' '.join(sorted(unknown)) or '(none chosen)'}")
+        return 2
+
+    failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        jobs = [pool.submit(run, p, pathlib.Path(args.work).resolve(), args.timeout) for p in chosen]
+        for job in jobs:
+            name, expect, verdict, status, ok, text, log = job.result()
+            word = "OK  " if ok else "MISS"
+            print(f"{word} {name}: sby {status}, expected {expect} ({text}); log {log}")
+            failed += not ok
+
+    print(f"PROOFS {'PASS' if failed == 0 else 'FAIL'}: {len(chosen) - failed} of {len(chosen)} as expected")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
