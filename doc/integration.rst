@@ -555,12 +555,16 @@ input and output delay (run R6, shift mode):
 
 The tester drives the scan inputs from 0 to 10 ns after a ``clk`` rise and
 strobes the scan outputs from 15.3 ns after a rise to 5.0 ns after the next.
-The capture cycle is not timed (see "Listed misses").
+The capture cycle is timed in its own mode, ``capture``, with every port at 0
+to 10 ns against ``clk`` and ``scan_en`` among the inputs, so the tester may
+change ``scan_en`` in the same window as the scan data (BBMUX specification,
+"Test").
 
 Listed misses
 -------------
 
-These items are open at run R6. None changes the pinout or the register map.
+These items are open at release 1.0. None changes the pinout or the register
+map.
 
 .. list-table::
    :header-rows: 1
@@ -570,28 +574,25 @@ These items are open at run R6. None changes the pinout or the register map.
      - What it means for integration
    * - ``spi_miso`` load beyond the tri-state pad's delay tables
      - 10.25 pF against tables that end at 10 pF (2.5% extrapolated); sign-off
-       ``electrical`` stays open on this row
-     - the 10 pF board load plus the pad pin's own 0.25 pF; a board load of
-       9.75 pF or less stays inside the tables
-   * - scan capture cycle untimed
-     - no ``capture`` timing mode; a trial on R2's layout read -1.48 ns of hold
-       slack and 6,715 scan-enable pins without a constraint
-     - capture results at 25 MHz are not covered by timing analysis
-   * - placed standard cells over the plan
-     - 39,830 against about 31,000 (28% over)
+       ``electrical`` stays open on this row. Every tri-state and bidirectional
+       pad of the kit adds 0.16 to 0.39 pF of its own (run R7)
+     - the 10 pF board load plus the pad pin's own 0.25 pF; the extrapolation
+       costs 0.045 ns of the 3.62 ns setup slack at the slow corner, and a
+       board load of 9.75 pF or less stays inside the tables
+   * - placed standard cells over the first plan
+     - 36,108 against the first plan of about 31,000 (run R10); the
+       specification now plans the measured breakdown
      - none at the pins; the utilization target was met at 52.00%
    * - spare-cell share
-     - 1.29% of the cell area against "near 1%"; farthest point 148.0 um from a
-       group against 150 um
+     - 1.34% of the cell area against "near 1%"; farthest point 148.0 um from
+       a group against 150 um
      - 2 um of margin in the reach of a spare group
    * - surviving mutants
-     - 30 of 30 and 17 of 20; survivors 96, 104, 109 (default draw) and 25, 28,
-       95 (``--seed 2``), all in the metadata refresh
-     - that they change nothing at the pins is argued, not proved
-   * - sign-off's ``clock_skew_ns`` figure
-     - 1.27 ns, not analysed; the own check reads 0.442 ns over 5,750 sinks
-       against 0.6 ns
-     - none while the own check holds
+     - default draw 30 of 30 and 17 of 20, ``--seed 2`` 28 and 19, ``--seed 3``
+       25 of 30 (one below the bar) and 17 of 20; survivors 28 (seed 2) and
+       5, 7, 26, 30, 94 (seed 3) are neither caught nor proved equal
+     - none at the pins that a test could judge for 28 and 5 (refresh order),
+       a rare or very long case for the others
    * - repeated blocks in the RTL
      - register decoders and lane logic listed by the duplicates tool
      - none, left as they are under the RTL freeze

@@ -598,6 +598,49 @@ height is taken from the scan-inserted netlist before the clock tree and
 repair. The two macro rows take 673 um of it and leave a band of about 1.03 mm
 between them.
 
+The planned size of about 31,000 placed cells came from the trial placement
+(30,744 cells), before the clock tree, hold repair, spares and the tie cells of
+the SRAM pins. The size now planned is that of the final layout, about 36,100
+placed cells, made up as follows (``scripts/cell_breakdown.tcl`` on the layout
+of run R10). Fill, decap, pad-ring and bond-pad cells are not counted, and
+the kit has no tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+     - Reason
+   * - synthesized logic (of 26,401 in the netlist)
+     - 25,243
+     - the function; repair removed about 1,050 buffers of synthesis
+   * - timing buffers of placement
+     - 4,964
+     - timing-driven placement and setup repair, mostly on the reset, scan
+       enable and SRAM write buses across the 3.5 mm band
+   * - slew, load and fanout repair
+     - 2,143
+     - the Liberty fanout limit of 8 (about 3,160 buffers at least for the
+       reset, scan enable, BIST and read-select nets) and the SRAM input slew
+       limit of 0.38 ns at the fast corner
+   * - hold and delay cells
+     - 1,302
+     - SRAM input hold (about 1 ns at the slow corner), output port padding,
+       six delay cells on ``scan_en`` for ``capture``, and ends under the
+       0.1 ns margin only
+   * - clock tree
+     - 1,564
+     - five trees at a fanout of 8, the trunk and the output port leaves
+   * - tie cells
+     - 292
+     - one for up to eight constant SRAM pins of one macro
+   * - spare cells
+     - 567
+     - 81 groups for a reach of 150 um
+   * - lockup latches and rebuilt logic
+     - 33
+     - scan chains that change clock branch, and setup repair
+
 .. list-table::
    :header-rows: 1
 
