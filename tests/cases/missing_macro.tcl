@@ -13,6 +13,13 @@ foreach inst [$block getInsts] {
 if {$sram == "NULL"} {
     error "no packet SRAM in $::env(BBMUX_CASE_IN)"
 }
+# The shared tie nets at its constant pins are held against repair, which also blocks removal.
+foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL"} {
+        $net setDoNotTouch 0
+    }
+}
 puts "removed [$sram getName]"
 odb::dbInst_destroy $sram
 write_db $::env(BBMUX_CASE_OUT)
