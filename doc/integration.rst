@@ -46,15 +46,15 @@ supply pad voids the result. The I/O supply is not part of the analysis.
      - Value
      - Run
    * - power at the workload, slow corner
-     - 30.1 mW, of which 23.1 mW in the pads
-     - R6 (split from R5)
+     - 30.2 mW; 23.1 mW of R5's 30.1 mW were in the pads
+     - R11 (split from R5)
    * - static IR drop at the workload power (sign-off)
-     - VDD 0.095%, VSS 0.069%
-     - R6
+     - VDD 0.097%, VSS 0.071%
+     - R11
    * - static IR drop at 1.25 times the power (own check), workload and BIST
        on one SRAM row
      - 0.12% and 0.31%
-     - R5, whose layout R6 repeated
+     - R11
 
 Pinout
 ------
@@ -62,8 +62,8 @@ Pinout
 The die is 4252 x 2558 um. Each signal and supply has its own pad cell and its
 own bond pad, a 70 x 77 um pad whose centre lies 98.5 um inside the die edge,
 in line with its pad cell. The coordinates below are bond pad centres from the
-die's lower left corner, taken from the pad list of run R5 and the final DEF of
-run R6, which has the same layout. The order is fixed by the board (see the
+die's lower left corner, taken from the pad list of run R11; the pad ring has not
+moved since run R5. The order is fixed by the board (see the
 specification, "Floorplan").
 
 West side, north to south:
@@ -237,7 +237,7 @@ padding-only frames.
 Timing at the pins
 ------------------
 
-The windows below come from sign-off's timing of run R9 in the functional
+The windows below come from sign-off's timing of run R11 in the functional
 mode. ``make pin-windows`` prints them again from a sign-off folder. It times
 every port path with sign-off's own layout, parasitics and constraints, and
 fails unless its constraints are the ones sign-off timed and its slack at each
@@ -262,29 +262,29 @@ next ``out_clk`` rise.
      - Setup slack
      - Hold slack
    * - slow
-     - 6.99 to 7.75 ns
-     - 3.54 to 6.78 ns
-     - 4.137 ns
-     - 2.548 ns
+     - 7.08 to 7.84 ns
+     - 3.38 to 6.67 ns
+     - 4.246 ns
+     - 2.382 ns
    * - typical
-     - 4.30 to 4.77 ns
-     - 1.96 to 4.35 ns
-     - 6.567 ns
-     - 0.964 ns
+     - 4.36 to 4.84 ns
+     - 1.90 to 4.26 ns
+     - 6.658 ns
+     - 0.900 ns
    * - fast
-     - 2.95 to 3.28 ns
-     - 1.15 to 3.03 ns
-     - 7.895 ns
-     - 0.151 ns
+     - 3.00 to 3.33 ns
+     - 1.14 to 2.96 ns
+     - 7.958 ns
+     - 0.144 ns
 
 The words are ``out_data``, ``out_sof`` and ``out_valid``. The earliest change is
 1.0 ns plus the hold slack, and the latest is the 19.416 ns period less the
 8.5 ns output delay and the setup slack. The ``out_clk`` delay is counted from
 the ``clk`` pin, so the board's own clock driver comes on top of it. Taken over
-all corners, a word is stable from 6.78 ns after the rise that launches it
-until 1.15 ns after the next rise, so the modulator has at least 12.63 ns of
-setup and 1.15 ns of hold at the pins. The worst pins are ``out_data[10]`` for
-setup and ``out_data[2]`` for hold, at every corner.
+all corners, a word is stable from 6.67 ns after the rise that launches it
+until 1.14 ns after the next rise, so the modulator has at least 12.74 ns of
+setup and 1.14 ns of hold at the pins. The worst pins are ``out_data[3]``
+(``out_data[11]`` at the fast corner) for setup and ``out_sof`` for hold.
 
 ``out_req`` may arrive from 0 to 8.0 ns after the ``out_clk`` rise at its pin.
 It is sampled at the next ``out_clk`` rise (see the interface document,
@@ -297,14 +297,14 @@ It is sampled at the next ``out_clk`` rise (see the interface document,
      - ``out_req`` setup slack
      - ``out_req`` hold slack
    * - slow
-     - 1.478 ns
-     - 7.955 ns
+     - 1.383 ns
+     - 8.018 ns
    * - typical
-     - 5.198 ns
-     - 4.863 ns
+     - 5.122 ns
+     - 4.917 ns
    * - fast
-     - 7.109 ns
-     - 3.316 ns
+     - 7.056 ns
+     - 3.354 ns
 
 Input port
 ~~~~~~~~~~
@@ -320,24 +320,24 @@ from 1.0 to 4.0 ns after the ``in_clk`` rise at the pins.
      - Hold slack
      - Accepted change, after the ``in_clk`` rise at its pin
    * - slow
-     - 1.924 ns
-     - 2.974 ns
-     - -1.97 to 5.92 ns
+     - 1.845 ns
+     - 2.764 ns
+     - -1.76 to 5.84 ns
    * - typical
-     - 3.324 ns
-     - 2.249 ns
-     - -1.24 to 7.32 ns
+     - 3.284 ns
+     - 2.115 ns
+     - -1.11 to 7.28 ns
    * - fast
-     - 4.118 ns
-     - 1.872 ns
-     - -0.87 to 8.11 ns
+     - 4.095 ns
+     - 1.778 ns
+     - -0.77 to 8.09 ns
 
 The earliest accepted change is 1.0 ns less the hold slack, and the latest is
 4.0 ns plus the setup slack. Over all corners the chip takes data that changes
-anywhere from 0.87 ns before to 5.92 ns after the ``in_clk`` rise that launches
-it. A source that keeps to the 1.0 to 4.0 ns budget therefore has 1.87 ns of
-margin at the early end and 1.92 ns at the late end. The worst pins are
-``in_data[2]`` for setup and ``in_data[4]`` for hold, at every corner.
+anywhere from 0.77 ns before to 5.84 ns after the ``in_clk`` rise that launches
+it. A source that keeps to the 1.0 to 4.0 ns budget therefore has 1.77 ns of
+margin at the early end and 1.84 ns at the late end. The worst pins are
+``in_data[3]`` for setup and ``in_stream[2]`` for hold, at every corner.
 
 SPI
 ~~~
@@ -351,16 +351,16 @@ SPI
      - Hold slack (slow, typical, fast)
    * - ``spi_mosi``, ``spi_cs_n``
      - 0 to 20 ns after the ``spi_sclk`` fall
-     - 0.804, 2.257, 3.081 ns
-     - 27.166, 26.340, 25.916 ns
+     - 0.898, 2.301, 3.092 ns
+     - 27.239, 26.392, 25.944 ns
    * - ``spi_cs_n`` into the SPI reset (recovery and removal)
      - as above
-     - 3.147, 3.703, 4.039 ns
-     - 25.808, 25.512, 25.329 ns
+     - 2.748, 3.465, 3.898 ns
+     - 26.184, 25.731, 25.457 ns
    * - ``spi_miso``
      - 20 ns output delay, 0 ns minimum
-     - 3.625, 5.914, 7.114 ns
-     - 6.757, 3.873, 2.496 ns
+     - 3.504, 5.836, 7.062 ns
+     - 6.599, 3.785, 2.449 ns
 
 The ``spi_mosi`` setup path at the slow corner is the worst path of the chip, so
 the master must keep to its 20 ns after the falling edge at 20 MHz.
@@ -487,7 +487,7 @@ partners must release those lines during test.
      - 1,641
 
 The lengths are those that the shift simulation of the final netlist measured
-in run R6, 6,567 flops in all besides the 81 spare flops, which are not
+in run R11, 6,567 flops in all besides the 81 spare flops, which are not
 stitched. A bit put on a scan input before rising edge ``k`` appears on the
 scan output after edge ``k + length - 1``, so a chain is loaded in as many
 edges as it has flops. The lockup latches where a chain changes clock branch

@@ -587,7 +587,7 @@ Pad.fR asks for 7 um of exit metal and the I/O cells bring only 3 um to their
 edge. The port of each signal stands on the pad's Metal5, the highest signal
 layer. Each pad is 77 um deep, so the pad ring lies 137 um inside the die
 edge with 60 um to the seal ring, and the die of the frozen core is
-4252 x 2558 um (run R5).
+4252 x 2558 um (runs R5 to R11).
 
 The core height follows from the 52% starting utilization, counted as standard
 cells and macros over the core area. The ten macros cover 2.30 mm2 (eight of
@@ -602,7 +602,7 @@ The planned size of about 31,000 placed cells came from the trial placement
 (30,744 cells), before the clock tree, hold repair, spares and the tie cells of
 the SRAM pins. The size now planned is that of the final layout, about 36,100
 placed cells, made up as follows (``scripts/cell_breakdown.tcl`` on the layout
-of run R10). Fill, decap, pad-ring and bond-pad cells are not counted, and
+of run R10, which the release run R11 repeated exactly). Fill, decap, pad-ring and bond-pad cells are not counted, and
 the kit has no tap cells.
 
 .. list-table::
@@ -715,7 +715,9 @@ starts with a trunk to the middle of the band and branches from there to the
 core, the ten macros and the output port. Insertion delay is at most 3.5 ns,
 measured from the pad, and skew is at most 0.6 ns over every sink, macro clock
 pins included. Both limits come from the output port, where the forwarded clock
-and its data leave from the same tree. The macro clock pins may be scheduled up
+and its data leave from the same tree. On the release layout (run R11) the
+tree measured 2.994 ns and 0.399 ns at the slow corner, on sign-off's
+parasitics with the 5% derates. The macro clock pins may be scheduled up
 to 0.3 ns ahead of the register tree, inside the 0.6 ns, because the macros'
 input hold is about 1 ns at the slow corner (an estimate from the SRAM model).
 The rest of that hold is fixed with buffers next to the macro pins.

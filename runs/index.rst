@@ -141,3 +141,14 @@ each run that decided something is linked in the last column.
      - 0 router
      - 704,100 standard cells (36,108)
      - :doc:`r8_capture_in_the_flow`
+   * - R11
+     - 9fa6e5e (release 1.0)
+     - clean checkout, merged GDS, whole sign-off run with ``--record``, own
+       checks, views
+     - +0.898 (sign-off)
+     - 0.00
+     - +0.079 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 704,100 standard cells (36,108)
+     - :doc:`r11_release`

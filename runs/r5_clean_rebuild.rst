@@ -72,17 +72,3 @@ passed, ``record`` among them with 17 of 17 figures within 2%, and
 of 24 with the twelve runs, mutants read 30 of 30 and 17 of 20, coverage
 99.85% of lines and 99.80% of branches, and every own check passed again. The
 excerpt is ``signoff/r6_summary.txt``.
-
-The placement picture by unit, ``unit_placement.png``, is drawn from R6's
-final DEF with ``make unit-picture UNIT_PICTURE_TITLE="R6 final layout"``. In
-the flat netlist only 11,150 of the 39,830 placed cells keep a hierarchical
-name (registers, clock gates, SRAM wrappers and the named tree and spare
-cells). The other 28,680, synthesized logic and repair buffers, take the unit
-that most of their neighbours have on nets of up to 24 pins, so the colours of
-the logic between two units are an estimate. The picture shows the data flow
-from the input pads on the west edge through the input port, the adapter and
-the scheduler's lanes west of the metadata macros, to the frame builder and the
-output pads on the east edge, with the capture registers along the pin edges of
-both macro rows. Part of the adapter (its commit registers and the per-stream
-slot and DNP counters) is placed east of the metadata macros and not beside the
-input port.

@@ -1,16 +1,16 @@
 name,figure,value
 bbmux,bench_frame_interval_cycles,3637
-bbmux,cell_area_um2,730811
+bbmux,cell_area_um2,704100
 bbmux,core_area_um2,5.59271e+06
 bbmux,die_area_um2,1.08766e+07
 bbmux,excepted_endpoints,15630
-bbmux,exceptions,22
-bbmux,hold_slack_ns,0.078211
+bbmux,exceptions,25
+bbmux,hold_slack_ns,0.079464
 bbmux,max_delays_ns,129.416
 bbmux,multicycles,3
 bbmux,period_ns,9.708
-bbmux,power_mw,30.1052
-bbmux,setup_slack_ns,0.861021
+bbmux,power_mw,30.2208
+bbmux,setup_slack_ns,0.897856
 bbmux,synth_cells,26369
-bbmux,timed_endpoints,61758
-bbmux,wire_length_um,3.99592e+06
+bbmux,timed_endpoints,82488
+bbmux,wire_length_um,3.82222e+06

@@ -21,71 +21,110 @@ integration. The runs and their records are in [runs/](runs/index.rst).
 
 ## Status
 
-**Not signed off.** `make signoff` on a clean checkout of commit bdb63dc
-(run R6 in runs/, RTL of 3281fdc) rebuilt the chip to the merged GDS and ran
-the whole `signoff run` in the func, shift and bist modes at the three
-corners, then the project's own checks. The verdict was SIGNOFF OPEN: 29
-checks passed, record among them, and `electrical` stayed open on the one row
-in [signoff/pending](signoff/pending) (spi_miso's load). Every own check
-passed. The figures in `runs/signoff.csv` were recorded by run R5 (the same
-command with `--record` on a1af0f6, whose layout R6 repeated exactly).
-The RTL is frozen at 3281fdc; after it, an
-RTL change needs a reason from a report, a review or a failing test. The
-outline at freeze: core 3497.76 x 1598.94 um at 52% utilization of the
-scan-inserted netlist. The die is 4252 x 2558 um since the bond pads gained
-their 7 um exit bridge (R3).
+**Release 1.0, not signed off.** Release 1.0 is commit 9fa6e5e. `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of it (run R11 in
+[runs/](runs/index.rst), 75 minutes) rebuilt the chip from the RTL to the merged GDS,
+ran the whole `signoff run` in the func, shift, capture and bist modes at the
+three corners, then every own check and the hand-off views. The verdict was
+SIGNOFF OPEN: 28 checks passed and `electrical` stayed open on the one row in
+[signoff/pending](signoff/pending) (spi_miso's load); every own check passed
+and every view was written and checked. The figures in `runs/signoff.csv` were recorded by that run. `signoff run
+--release`, tried once on the same build, ended SIGNOFF FAIL on `electrical` (the same spi_miso row,
+which a release may not leave open) and on `record` (the checkout still held
+R5's figures, which R11 then replaced); every other check passed.
 
-| Target (specification) | Limit | Measured (R6, the same layout as R5) |
+The RTL is frozen at 3281fdc; no RTL change was made after it. The outline at
+freeze: core 3497.76 x 1598.94 um at 52% utilization of the scan-inserted
+netlist, in a die of 4252 x 2558 um (10,876,616 um2).
+
+| Target (specification) | Limit | Measured (R11) |
 |---|---|---|
-| core clock, slow corner, 5% OCV, 0.3 ns setup uncertainty | 9.708 ns | setup slack +0.861 ns, hold slack +0.078 ns, every mode and corner |
+| core clock, slow corner, 5% OCV, 0.3 ns setup uncertainty | 9.708 ns | setup slack +0.898 ns, hold slack +0.079 ns, in func, shift, capture and bist at every corner |
+| scan shift and capture | 25 MHz | shift and capture timed in their own modes; 4 chains of 1,642, 1,642, 1,642 and 1,641 flops shifted on the final netlist |
 | frame interval, back-to-back frames | 3,637 `out_clk` cycles | 3,637 (bench, `+test=workload`) |
-| clk insertion from the pad / skew over every sink, slow corner | 3.5 ns / 0.6 ns | 2.902 ns / 0.442 ns over 5,750 sinks (own check) |
-| static IR drop per rail | 1.6% at the workload (2% at 1.25 times) | sign-off 0.095% VDD, 0.069% VSS at 30.1 mW; own check at 1.25 times 0.12%, with BIST on an SRAM row 0.31% |
+| clk insertion from the pad / skew over every sink, slow corner | 3.5 ns / 0.6 ns | 2.994 ns / 0.399 ns over 5,750 sinks, on sign-off's parasitics with the 5% derates (own check) |
+| static IR drop per rail | 1.6% at the workload (2% at 1.25 times) | sign-off 0.097% VDD, 0.071% VSS at 30.2 mW; own check at 1.25 times 0.12%, with BIST on an SRAM row 0.31% |
+| die area (outline at freeze) | 10.70 to 10.88 mm2 | 10.88 mm2 (4252 x 2558 um) |
 | starting utilization | 52% | 52.00% |
-| spare groups near 1% of cell area, one within 150 um of any core point | | 81 groups, 1.29%, farthest point 148.0 um |
+| placed standard cells | about 36,100 (first plan 31,000) | 36,108 (breakdown in the specification, "Floorplan") |
+| spare groups near 1% of cell area, one within 150 um of any core point | | 81 groups, 1.34%, farthest point 148.0 um |
 | decap in every free site it fits, filler elsewhere | | no filler run that fits a decap, no empty site |
-| placed standard cells | about 31,000 | 39,830 after the tree and repair (30,744 at the trial placement, on which LANES = 8 was set) |
 | router markers, antennas, DRC, LVS | none | 0, 0, 0, clean |
-| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 27.1 s of simulation, gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 |
+| memory BIST on the final netlist | every SRAM | 10 of 10 pass March C-, by instance name |
+| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 30.7 s of simulation, gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (seed 2: 28/30 and 19/20; seed 3: 25/30 and 17/20) |
 
-`make check-cases` on R5's layout (the same as R6's) caught every bad input (a broken scan
-chain, a late SRAM clock, a missing macro, a missing spare group, a missing
-decap, swapped pads, close TopMetal2 lines, one supply pad). The pad list,
-spare-cell map and IR report of R5 are in
-[runs/signoff/](runs/signoff/), and the spare map's picture is
-[runs/spare_map.png](runs/spare_map.png).
+The layout picture above and the placement picture by unit
+([runs/unit_placement.png](runs/unit_placement.png)) are of R11's final layout.
+`make views` rebuilds the hand-off views from the final database into
+`build/bbmux/views/` (see [doc/integration.rst](doc/integration.rst), "Hand-off
+views").
+
+## Closed in this release
+
+- Scan capture is timed. The `capture` mode (test_mode high, rst_n held high
+  by the tester, every domain on clk through the test clock muxes at 25 MHz,
+  every port at 0 to 10 ns against clk, scan_en among them) found one hold miss
+  on R6's layout (`out_req`, -1.728 ns) and about 6,600 scan enables short by up
+  to 1.87 ns once scan_en was timed. Six delay cells behind the scan_en pad and
+  hold repair over func, shift and capture fixed both groups at their cause
+  (runs R7 to R9, [runs/r8_capture_in_the_flow.rst](runs/r8_capture_in_the_flow.rst)).
+  The change was reviewed against the specification alone, and its five cases
+  are T1 to T5 in [doc/design_review.rst](doc/design_review.rst).
+- The clock check reads sign-off's own parasitics with the 5% derates, in func
+  and capture, over every sink. Sign-off's `clock_skew_ns` (1.27 ns) compares a
+  lockup latch's falling edge with a first-level in_clk flop in shift mode, not
+  two clk registers that exchange data ([runs/r7_clock_skew.rst](runs/r7_clock_skew.rst)).
+- spi_miso: every tri-state and bidirectional pad of the kit and two other
+  ways were tried and recorded ([runs/r7_spi_miso.rst](runs/r7_spi_miso.rst));
+  none keeps 10 pF within its tables, so the row stays open with its figure.
+- Size: `scripts/cell_breakdown.tcl` sorts every placed cell by origin. Hold
+  repair now pads only the ends under its margin, and one tie cell serves up
+  to eight constant SRAM pins, which took the placed cells from 39,831 (R6) to
+  36,108. The specification's planned size follows the measured breakdown.
+- Mutant survivors: mutants 0, 106 and 107 of the third draw are caught by a
+  new case in the `keys` run, and 96, 104, 109 (default draw), 25, 95 (seed 2)
+  and 24, 93, 102 (seed 3) are proved equal at the core's ports in functional
+  mode by `make proofs` (tests/proofs), whose property on a caught mutant must
+  fail.
+- Hand-off views (`make views`), memory BIST on the final netlist per SRAM,
+  the resets test from a random start state on the RTL and the final netlist,
+  the pin timing windows (`make pin-windows`), the integration notes, the
+  input-FIFO overflow in the specification, and LEF and Liberty read through
+  config.tcl in every layout script.
 
 ## Open
 
-- spi_miso's pad drives 10.25 pF: the board's 10 pF plus the 0.25 pF that the
-  pad's own pad pin declares, which the timer adds to a three-state driver's
-  load. Every tri-state pad of the kit has delay tables that end at 10 pF, so
-  the last 2.5% is extrapolated. It stays in signoff/pending.
-- Timing mode `capture` (scan capture at 25 MHz with all domains on clk) is
-  not constrained, so the capture cycle is untimed. A trial on R2's layout
-  with `scan_en` left free in the shift constraints read a hold slack of
-  -1.48 ns (ports at 0 ns of minimum input delay, and SRAM inputs) and 6,715
-  scan-enable pins without a constraint, so the mode needs its own port
-  budgets and hold repair in the flow.
-- Placed cells are 28% over the planned 31,000 after the tree and repair; the
-  lane count was set on the trial placement. LANES = 4 would save about 3,000.
-- Spare cells take 1.29% of the cell area against "near 1%": with a scan flop
-  in every group, the core edges and channel ends need about 80 groups for
-  the 150 um reach. The placement aims at 146 um, so the margin to 150 um is
-  2 um.
-- Mutant survivors on the default draw (96, 104, 109) and with `--seed 2`
-  (25, 28, 95) are metadata-refresh changes that need two advances within a
-  few cycles or only move a refresh by a cycle. That they change nothing at
-  the pins is argued, not proved. The `fifo_full` run fills the input FIFO by
-  stopping `clk` while `in_clk` runs, which the specification does not
-  describe as normal operation.
-- Sign-off's `clock_skew_ns` figure (1.27 ns) is not a bar and was not
-  analysed. The 0.6 ns target is held by the own check, which uses the kit's
-  nominal extraction rules, while sign-off's slow corner adds 12% to the
-  capacitance.
-- The duplicates tool still lists repeated blocks in the RTL (register
-  decoders, lane logic), which the freeze leaves as they are, and the LEF
-  reading at the top of several layout scripts.
+- spi_miso's pad drives 10.25 pF, the board's 10 pF plus the pad pin's own
+  0.25 pF, which the timer adds to a three-state driver's load. Every
+  tri-state and bidirectional pad of the kit has delay tables that end at
+  10 pF, so the last 2.5% is extrapolated, which cost 0.045 ns of setup at
+  the slow corner in R7. In R11 spi_miso has +3.504 ns of setup at the slow
+  corner and +2.449 ns of hold at the fast one. The row stays in [signoff/pending](signoff/pending); the cause is
+  the kit's characterization range.
+- Mutants: the third draw (`--seed 3`) catches 25 of 30 over all modules, one
+  below the bar of 26, and 17 of 20 in control logic. Survivors 28 (seed 2)
+  and 5 (seed 3) change the order of metadata refreshes, which the
+  specification does not fix, so neither a test nor a proof of equality
+  settles them. 7 was not decided by the proof engine in about 3 minutes, 26
+  needs a pick at an exact ISCR phase, 30 a commit and a free in the same
+  cycle across the asynchronous input clock, and 94 needs 65,535 drops. The
+  proofs cover functional mode with the other modules left free, and they are
+  the project's own; sign-off does not read them.
+- Placed cells are 36,108 against the first plan of 31,000; the planned size
+  now follows the measured breakdown in the specification. Spare cells take
+  1.34% of the cell area against "near 1%", and the farthest point is 148 um
+  from a group, 2 um inside the 150 um reach.
+- `out_req`'s func setup at the pin fell from 4.169 ns (R6) to 1.478 ns (R9),
+  because the hold delay that capture needs stays in func (design review T1).
+- The specification's "Input port" section says that a packet cut short by a
+  new `in_sop` sets `STATUS.IN_ERROR`; the RTL sets it only when the packet's
+  first word reached the adapter. The bench does not check `IN_ERROR` after a
+  FIFO overflow.
+- The Liberty model of the views leaves out exceptions given with `-to` or
+  `-through` (doc/integration.rst, "Hand-off views").
+- The duplicates tool still lists repeated blocks in the frozen RTL (register
+  decoders, lane logic), and the proof harnesses in tests/proofs repeat the
+  core's port list and parts of each other.
 
 ## Building and testing
 
@@ -100,11 +139,14 @@ versions and the step each one runs. The IHP SG13G2 kit is read from
 | `make test` | what CI runs: the lock, design, bench, mutant and coverage checks of `signoff`, a four-state run of the RTL, the flow through placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the floorplan check with its failing case |
 | `make route` | synthesis, floorplan, scan, power grid, placement, clock tree, routing |
 | `make eco` | the scripted ECO round on the routed database |
-| `make signoff` | the flow to the merged GDS (`make gds`), the whole `signoff run`, then `make checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make checks` | the project's own checks on the final layout: scan shift through every chain, the four-state run, clock insertion, skew and clock-path slew, utilization, spare reach and share with the spare map, decap and filler coverage, TopMetal2 wide-line spacing, the pad list, the IR report with both BIST rows, memory BIST on the final netlist with a result for each SRAM, and the resets test from a random start state on the RTL and the final netlist, into `build/bbmux/checks/` |
+| `make signoff` | the flow to the merged GDS (`make gds`), the whole `signoff run`, then `make checks` and `make views`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | the hand-off views of the final database into `build/bbmux/views/`: merged GDS, LEF abstract, Liberty model at each corner, netlists with and without the physical-only cells, SPEF of each corner and the SDC of every mode, each checked (`make check-view-cases` shows every view check failing on a damaged copy) |
+| `make checks` | the project's own checks on the final layout: scan shift through every chain, the four-state run, clock insertion, skew and clock-path slew, utilization, the placed-cell breakdown by origin, spare reach and share with the spare map, decap and filler coverage, TopMetal2 wide-line spacing, the pad list, the IR report with both BIST rows, memory BIST on the final netlist with a result for each SRAM, and the resets test from a random start state on the RTL and the final netlist, into `build/bbmux/checks/` |
 | `make bist-netlist`, `make resets-random` | the BIST or random-start checks alone, failing on a failed result |
 | `make check-cases` | each own check on its bad input from `tests/cases`, `tests/bist` and `tests/resets`, which must fail |
-| `make unit-picture` | the final layout's placement with the standard cells coloured by unit, into `build/bbmux/checks/unit_placement.png` (R6's is [runs/unit_placement.png](runs/unit_placement.png)) |
+| `make pin-windows` | the timing windows at the pins from a sign-off folder, timed again in sign-off's own session, into `build/bbmux/checks/pin_windows.rst` |
+| `make proofs` | the proofs that surviving mutants change nothing at the core's ports (tests/proofs), with one on a caught mutant that must fail |
+| `make unit-picture` | the final layout's placement with the standard cells coloured by unit, into `build/bbmux/checks/unit_placement.png` (the release run's is [runs/unit_placement.png](runs/unit_placement.png)) |
 
 Every stage writes its database under `build/bbmux/<stage>/` and runs again
 only when the content of its inputs changes. `build/` may be a link to a
