@@ -57,7 +57,8 @@ output folder. It ended SIGNOFF FAIL on two checks: ``electrical``, because at
 a release nothing may stay open and the spi_miso row is open, and ``record``,
 because the checkout it read still held R5's figures (cell area, wire length,
 exceptions and timed endpoints differ), which R11 has since replaced. All
-other checks passed as in the main run.
+other checks passed as in the main run. Its excerpt is
+``signoff/r11_release_summary.txt``.
 
 On the same build, ``make check-cases`` caught every one of its 13 bad inputs
 (a broken scan chain, a late SRAM clock, a missing macro, a stray cell, a
