@@ -99,8 +99,9 @@ views").
   tri-state and bidirectional pad of the kit has delay tables that end at
   10 pF, so the last 2.5% is extrapolated, which cost 0.045 ns of setup at
   the slow corner in R7. In R11 spi_miso has +3.504 ns of setup at the slow
-  corner and +2.449 ns of hold at the fast one. The row stays in [signoff/pending](signoff/pending); the cause is
-  the kit's characterization range.
+  corner and +2.449 ns of hold at the fast one. The row stays in
+  [signoff/pending](signoff/pending); the cause is the kit's characterization
+  range.
 - Mutants: the third draw (`--seed 3`) catches 25 of 30 over all modules, one
   below the bar of 26, and 17 of 20 in control logic. Survivors 28 (seed 2)
   and 5 (seed 3) change the order of metadata refreshes, which the
@@ -114,8 +115,8 @@ views").
   now follows the measured breakdown in the specification. Spare cells take
   1.34% of the cell area against "near 1%", and the farthest point is 148 um
   from a group, 2 um inside the 150 um reach.
-- `out_req`'s func setup at the pin fell from 4.169 ns (R6) to 1.478 ns (R9),
-  because the hold delay that capture needs stays in func (design review T1).
+- `out_req`'s func setup at the pin fell from 4.169 ns (R6) to 1.383 ns (R11,
+  slow corner), because the hold delay that capture needs stays in func (design review T1).
 - The specification's "Input port" section says that a packet cut short by a
   new `in_sop` sets `STATUS.IN_ERROR`; the RTL sets it only when the packet's
   first word reached the adapter. The bench does not check `IN_ERROR` after a
