@@ -535,26 +535,29 @@ During capture all domains run on ``clk``, and the tester holds ``rst_n`` high,
 full chip reset, because the registers hold scan data.
 
 In shift the ports are timed against ``clk`` at its pin with 0 to 10 ns of
-input and output delay (run R6, shift mode):
+input and output delay. The figures below are read from sign-off's shift-mode
+timing of run R11 (worst scan input over ``in_data[3:0]``, scan outputs
+``out_data[3:0]``). Output times count from the ``clk`` edge at the tester,
+with the clock uncertainty on the safe side:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Scan inputs, setup and hold slack
-     - Scan outputs change, after the ``clk`` rise at its pin
+     - Scan outputs change, after the ``clk`` rise
    * - slow
-     - 26.917 ns, 0.994 ns
-     - 12.83 to 15.22 ns
+     - 26.811 ns, 0.944 ns
+     - 11.78 to 14.87 ns
    * - typical
-     - 27.968 ns, 0.606 ns
-     - 7.66 to 9.48 ns
+     - 27.905 ns, 0.583 ns
+     - 7.03 to 9.15 ns
    * - fast
-     - 28.570 ns, 0.420 ns
-     - 5.03 to 6.46 ns
+     - 28.527 ns, 0.411 ns
+     - 4.63 to 6.13 ns
 
 The tester drives the scan inputs from 0 to 10 ns after a ``clk`` rise and
-strobes the scan outputs from 15.3 ns after a rise to 5.0 ns after the next.
+strobes the scan outputs from 14.9 ns after a rise to 4.6 ns after the next.
 The capture cycle is timed in its own mode, ``capture``, with every port at 0
 to 10 ns against ``clk`` and ``scan_en`` among the inputs, so the tester may
 change ``scan_en`` in the same window as the scan data (BBMUX specification,
