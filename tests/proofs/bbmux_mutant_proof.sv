@@ -341,6 +341,43 @@ module bbmux_mutant_proof #(
                      mutant_return != u_core.u_meta.g_stream[STREAM].oldest_return;
 `endif
 
+`ifdef MUTANT_SNAP_DUE
+    // ISCR bit 10 inverted in the due time of a stream without a head copy,
+    // in the multiplexer of any stream. A lane reads the due time only when
+    // the stream's snapshot count is nonzero, and the frame builder starts no
+    // pick in a flush.
+    //
+    // The refresh bounds are part of the property, so that it is inductive.
+    // Each refresh of a macro moves its round-robin start at least one slot
+    // nearer a waiting head slot, and a frame-builder read holds port B at
+    // most every other cycle.
+    logic [7:0] head_missing;
+    logic [7:0] head_broken;
+
+    for (genvar s = 0; s < 8; s++) begin : g_head
+        localparam int MACRO = s / 4;
+        localparam int LOCAL = s % 4;
+
+        logic [2:0] distance;
+        logic [7:0] refresh_bound;
+        logic       read_here;
+
+        assign distance      = 3'(LOCAL) - u_core.u_meta.g_macro[MACRO].priority_start;
+        assign refresh_bound = {2'b0, adv_gap} + {4'b0, distance, 1'b0} + {7'b0, !frd_last};
+        assign read_here     = u_core.u_meta.read_valid[MACRO] && !u_core.u_meta.read_frd[MACRO] &&
+                               !u_core.u_meta.read_oldest[MACRO] &&
+                               u_core.u_meta.read_stream[MACRO] == 2'(LOCAL);
+
+        assign head_missing[s] = u_core.chip_count[7*s +: 7] != 7'd0 && !u_core.head_valid[s];
+        assign head_broken[s]  = (head_missing[s] && !u_core.u_meta.head_need[s] &&
+                                  !u_core.u_meta.head_flight[s]) ||
+                                 (u_core.u_meta.head_need[s] && refresh_bound > 8'd15) ||
+                                 (u_core.u_meta.head_flight[s] && (adv_gap > 6'd16 || !read_here));
+    end
+
+    assign differs = (!flush && u_core.pick_start && |head_missing) || |head_broken;
+`endif
+
 `ifdef MUTANT_ADV_COUNT
     // the stream advances on adv_valid whatever adv_count is
     assign differs = u_core.adv_valid && u_core.adv_stream == 3'(STREAM) &&

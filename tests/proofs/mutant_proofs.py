@@ -43,6 +43,8 @@ PROOFS = [
      "rtl/bbmux_meta.sv:124, head_issue of stream 1 also on a head grant of stream 0"),
     ("oldest_return_5", "MUTANT_OLDEST_RETURN", 5, "ASSUME_ENV", META, "pass",
      "rtl/bbmux_meta.sv:305, oldest_return of stream 5 without its read checks"),
+    ("snap_due", "MUTANT_SNAP_DUE", 4, "ASSUME_ENV", META, "pass",
+     "rtl/bbmux_sched.sv:127, iscr[10] inverted in the due time of any stream without a head copy"),
     ("read_pos", "MUTANT_READ_POS", 4, "", FRAMER, "pass",
      "rtl/bbmux_framer.sv:388, read_pos_q never reset"),
     ("read_q", "MUTANT_READ_Q", 4, "", BUFFER, "pass",
