@@ -134,9 +134,32 @@ bits 63:56. The 24th word of a packet holds bytes 184 to 187 in bits 63:32 and
 zero below.
 
 A packet that is cut short by a new ``in_sop`` is ended with an abort word, and
-the adapter discards it whole and sets ``STATUS.IN_ERROR``. Bytes outside a
-packet are ignored. The FIFO is eight words deep and does not fill in normal
-operation (see "Input FIFO overflow" below).
+the new packet is taken as usual. Bytes outside a packet are ignored. The FIFO
+is eight words deep and does not fill in normal operation (see "Input FIFO
+overflow" below).
+
+The adapter opens a packet when it takes the packet's first word (bytes 0 to
+7) and closes it after the 24th. An abort word that finds a packet open
+discards that packet whole and sets ``STATUS.IN_ERROR``. An abort word that
+finds none is ignored and sets nothing. This holds whatever the adapter decided
+for the packet by its first word (see "Mode adaptation"), so a cut packet of a
+disabled stream sets the bit too. What a cut does therefore depends on how many
+bytes of the packet came before the new ``in_sop``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut packet
+     - Effect
+   * - 8 to 187 bytes, so its first word reached the adapter
+     - the packet is discarded whole and ``STATUS.IN_ERROR`` is set
+   * - 1 to 7 bytes, so no word of it reached the adapter
+     - the packet vanishes with no count and no status bit
+
+For example, a packet cut after 7 bytes leaves ``STATUS.IN_ERROR`` clear and
+one cut after 8 bytes sets it. The testbench's ``input_errors`` run cuts
+packets after 5 and 7 bytes, then after 8, then after 100 and 187, and reads
+the bit after each group.
 
 FIFO word: bit 69 abort, bit 68 start of packet, bit 67 end of packet, bits
 66:64 stream, bits 63:0 data.
@@ -165,8 +188,9 @@ room are stored as usual, also when the FIFO filled with the last word of one
 of them.
 
 The abort word reaches the adapter in order behind the words that fitted and
-closes the packet that the adapter has open. What the registers show depends on
-how far the lost packet got:
+closes the packet that the adapter has open, if there is one, as for a cut
+packet (see "Input port"). What the registers show depends on how far the lost
+packet got:
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +200,8 @@ how far the lost packet got:
    * - a later word found the FIFO full, so the adapter holds the packet's
        first words
      - the packet is discarded whole and ``STATUS.IN_ERROR`` is set
-   * - its first word found the FIFO full, or it started while the abort word
-       waited
+   * - its first word found the FIFO full, or was completed while the abort
+       word waited
      - the packet vanishes with no count and no status bit
    * - every word found room
      - stored and committed as usual
@@ -192,7 +216,10 @@ taken normally.
 The testbench's ``fifo_full`` run exercises this with ``clk`` stopped while
 ``in_clk`` runs. It finds the capacity of eight words, and checks that a packet
 is lost exactly when one of its own words finds no room, also when the FIFO was
-filled by the last word of the packet before.
+filled by the last word of the packet before. After each trial it reads
+``STATUS.IN_ERROR`` against the table above and clears it. Only the trial that
+loses the ninth word of a packet sets the bit, and the trial whose extra packet
+loses its first word leaves it clear.
 
 Mode adaptation
 ---------------

@@ -117,10 +117,6 @@ views").
   from a group, 2 um inside the 150 um reach.
 - `out_req`'s func setup at the pin fell from 4.169 ns (R6) to 1.383 ns (R11,
   slow corner), because the hold delay that capture needs stays in func (design review T1).
-- The specification's "Input port" section says that a packet cut short by a
-  new `in_sop` sets `STATUS.IN_ERROR`; the RTL sets it only when the packet's
-  first word reached the adapter. The bench does not check `IN_ERROR` after a
-  FIFO overflow.
 - The Liberty model of the views leaves out exceptions given with `-to` or
   `-through` (doc/integration.rst, "Hand-off views").
 - The duplicates tool still lists repeated blocks in the frozen RTL (register
