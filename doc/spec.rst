@@ -309,6 +309,8 @@ A packet of stream ``s`` with timestamp ``t`` is due at the receiver at
 stream ``s`` holds the packets that have been given to a frame and not yet
 released. The release engine visits one stream a cycle in turn; it releases the
 model's oldest packet when the current ISCR minus its due time is not negative.
+While no frame is in progress, a run of past-due packets therefore leaves each
+stream's model at one packet every eight cycles.
 Packets given to a frame count in the model from the pick, which is
 conservative by at most one frame.
 
