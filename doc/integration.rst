@@ -566,7 +566,7 @@ change ``scan_en`` in the same window as the scan data (BBMUX specification,
 Listed misses
 -------------
 
-These items are open at release 1.0. None changes the pinout or the register
+These items are open at release 1.1. None changes the pinout or the register
 map.
 
 .. list-table::
@@ -591,11 +591,11 @@ map.
        a group against 150 um
      - 2 um of margin in the reach of a spare group
    * - surviving mutants
-     - default draw 30 of 30 and 17 of 20, ``--seed 2`` 28 and 19, ``--seed 3``
-       25 of 30 (one below the bar) and 17 of 20; survivors 28 (seed 2) and
-       5, 7, 26, 30, 94 (seed 3) are neither caught nor proved equal
-     - none at the pins that a test could judge for 28 and 5 (refresh order),
-       a rare or very long case for the others
+     - default draw 30 of 30 and 17 of 20, ``--seed 2`` 29 of 30 and 19 of 20, ``--seed 3``
+       28 of 30 and 17 of 20 (run R12); survivors 28 (seed 2) and 94 (seed 3)
+       are neither caught nor proved equal
+     - none at the pins for 28, which stays within the timing the
+       specification leaves free; 94 needs 65,535 drops of one stream
    * - repeated blocks in the RTL
      - register decoders and lane logic listed by the duplicates tool
      - none, left as they are under the RTL freeze

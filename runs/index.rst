@@ -152,3 +152,14 @@ each run that decided something is linked in the last column.
      - 0 DRC, 0 router
      - 704,100 standard cells (36,108)
      - :doc:`r11_release`
+   * - R12
+     - 55b6e2b (release 1.1)
+     - clean clone, layout stages up to date (same as R11), whole sign-off run
+       with ``--record``, own checks, views
+     - +0.898 (sign-off)
+     - 0.00
+     - +0.079 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 704,100 standard cells (36,108)
+     - :doc:`r12_release`

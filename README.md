@@ -21,23 +21,27 @@ integration. The runs and their records are in [runs/](runs/index.rst).
 
 ## Status
 
-**Release 1.0, not signed off.** Release 1.0 is commit 9fa6e5e. `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of it (run R11 in
-[runs/](runs/index.rst), 75 minutes) rebuilt the chip from the RTL to the merged GDS,
-ran the whole `signoff run` in the func, shift, capture and bist modes at the
-three corners, then every own check and the hand-off views. The verdict was
-SIGNOFF OPEN: 28 checks passed and `electrical` stayed open on the one row in
+**Release 1.1, not signed off.** Release 1.1 is commit 55b6e2b. `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of it (run R12 in
+[runs/](runs/index.rst), 60 minutes, with the layout stages built in the same
+clone at 7a70ae6, whose flow inputs are the same) ran the whole `signoff run`
+in the func, shift, capture and bist modes at the three corners, then every
+own check and the hand-off views. The verdict was SIGNOFF OPEN: 28 checks
+passed and `electrical` stayed open on the one row in
 [signoff/pending](signoff/pending) (spi_miso's load); every own check passed
-and every view was written and checked. The figures in `runs/signoff.csv` were recorded by that run. `signoff run
---release`, tried once on the same build, ended SIGNOFF FAIL on `electrical` (the same spi_miso row,
-which a release may not leave open) and on `record` (the checkout still held
-R5's figures, which R11 then replaced); every other check passed.
+and every view was written and checked. The layout is R11's, byte for byte,
+and `runs/signoff.csv` holds the figures that both runs recorded. Release 1.1
+changes the testbench, the specification and the mutant proofs; the RTL,
+constraints and flow are those of release 1.0 (commit 9fa6e5e, run R11). `signoff run --release`, tried once on
+R11's build, ended SIGNOFF FAIL on `electrical` (the spi_miso row, which a
+release may not leave open) and on `record` (the checkout then held R5's
+figures); it was not run again.
 
 The RTL is frozen at 3281fdc; no RTL change was made after it. The outline at
 freeze: core 3497.76 x 1598.94 um at 52% utilization of the scan-inserted
 netlist, in a die of 4252 x 2558 um (10,876,616 um2).
 
-| Target (specification) | Limit | Measured (R11) |
+| Target (specification) | Limit | Measured (R12) |
 |---|---|---|
 | core clock, slow corner, 5% OCV, 0.3 ns setup uncertainty | 9.708 ns | setup slack +0.898 ns, hold slack +0.079 ns, in func, shift, capture and bist at every corner |
 | scan shift and capture | 25 MHz | shift and capture timed in their own modes; 4 chains of 1,642, 1,642, 1,642 and 1,641 flops shifted on the final netlist |
@@ -51,15 +55,34 @@ netlist, in a die of 4252 x 2558 um (10,876,616 um2).
 | decap in every free site it fits, filler elsewhere | | no filler run that fits a decap, no empty site |
 | router markers, antennas, DRC, LVS | none | 0, 0, 0, clean |
 | memory BIST on the final netlist | every SRAM | 10 of 10 pass March C-, by instance name |
-| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 30.7 s of simulation, gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (seed 2: 28/30 and 19/20; seed 3: 25/30 and 17/20) |
+| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 44.0 s at a load average of about 10 (sign-off's note), 27.2 s one after another on a quieter machine; gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (seed 2: 29/30 and 19/20; seed 3: 28/30 and 17/20) |
 
 The layout picture above and the placement picture by unit
-([runs/unit_placement.png](runs/unit_placement.png)) are of R11's final layout.
+([runs/unit_placement.png](runs/unit_placement.png)) are of R11's final layout,
+which R12 rebuilt unchanged.
 `make views` rebuilds the hand-off views from the final database into
 `build/bbmux/views/` (see [doc/integration.rst](doc/integration.rst), "Hand-off
 views").
 
-## Closed in this release
+## Closed in release 1.1
+
+- Mutants 5, 26 and 30 of the third draw are caught by new bench cases, each
+  inside an existing run: a past-due run drains the receiver models at one
+  packet every eight cycles (`iscr_wrap`), late flags are judged to the tick at
+  a pick with an exactly known ISCR (`keys`), and a commit and a free of one
+  stream meet in one cycle and leave an empty ring (`overflow`). Mutant 7 of
+  the third draw is proved equal at the core's ports (`snap_due` in `make
+  proofs`). The third draw now catches 28 of 30 (bar 26) and 17 of 20; its
+  survivors 7, 24, 93 and 102 are proved equal, and 94 stays open.
+- The specification's "Input port" now states when `STATUS.IN_ERROR` is set
+  (an abort word that finds a packet open, so a packet cut after its first
+  eight bytes, or a FIFO overflow that loses a later word), and the bench
+  checks it in `input_errors` and after every `fifo_full` trial.
+- The integration notes' shift-mode port table comes from R11's sign-off
+  timing; the tester's strobe window moved to 14.9 ns after a rise until
+  4.6 ns after the next (R6's table allowed 5.0 ns).
+
+## Closed in release 1.0
 
 - Scan capture is timed. The `capture` mode (test_mode high, rst_n held high
   by the tester, every domain on clk through the test clock muxes at 25 MHz,
@@ -102,15 +125,24 @@ views").
   corner and +2.449 ns of hold at the fast one. The row stays in
   [signoff/pending](signoff/pending); the cause is the kit's characterization
   range.
-- Mutants: the third draw (`--seed 3`) catches 25 of 30 over all modules, one
-  below the bar of 26, and 17 of 20 in control logic. Survivors 28 (seed 2)
-  and 5 (seed 3) change the order of metadata refreshes, which the
-  specification does not fix, so neither a test nor a proof of equality
-  settles them. 7 was not decided by the proof engine in about 3 minutes, 26
-  needs a pick at an exact ISCR phase, 30 a commit and a free in the same
-  cycle across the asynchronous input clock, and 94 needs 65,535 drops. The
-  proofs cover functional mode with the other modules left free, and they are
-  the project's own; sign-off does not read them.
+- Mutants: two survivors are neither caught nor proved equal. 28 of the
+  second draw delays a metadata refresh by a cycle; it shows at the ports only
+  when a pick's advance meets a past-due release run in one alignment out of
+  eight. The real design also delays a release by one round at some picks
+  (a unit-level sweep found 44 such cases in 2,816, run R12's record), so the
+  specification fixes the release rate only while no frame is in progress, and
+  no test of it can catch 28; it is not equal either, so no proof holds. 94
+  of the third draw needs 65,535 drops of one stream (about 5 ms of input).
+  The proofs cover functional mode with the other modules left free, and they
+  are the project's own; sign-off does not read them.
+- The bench's wall time follows the machine's load: sign-off's figure in R12
+  was 44.0 s, over the 40 s it asks for, at a load average of about 10; the
+  same runs took 27.2 s one after another at about 3.
+- The bench's own model of a cut packet now expects IN_ERROR only for cuts of
+  eight bytes or more, but no check reads the flag at that point, so that
+  change was not seen to fail. A cut packet of a disabled stream is not
+  checked, and the overflow case in which a first word is completed while an
+  abort word waits is not checked for IN_ERROR on its own.
 - Placed cells are 36,108 against the first plan of 31,000; the planned size
   now follows the measured breakdown in the specification. Spare cells take
   1.34% of the cell area against "near 1%", and the farthest point is 148 um
