@@ -82,8 +82,12 @@ stays open. In the second draw, sign-off's own analysis set 25 aside this time
 (it survived in R11's run, and ``make proofs`` proves it equal), 95 is proved,
 and 28 stays open. 28 delays a metadata refresh by a cycle, which shows at the
 ports only when a pick's advance meets a past-due release run of stream 0 in
-one alignment out of eight. The real design delays a release by one round in
-such picks too, when the picked stream shares the metadata macro, its model is
-empty and packets of it stay in the chip (a unit-level sweep of the metadata
-and model units found 44 such cases in 2,816), so the specification does not
-fix the release rate while a frame starts, and no test of it can catch 28.
+one alignment out of eight. The real design delays a release by one round at
+such a pick too, when the picked stream shares the metadata macro, its model is
+empty and some of its packets stay in the chip: the advance then requests both
+of the picked stream's copies, the frame builder's first metadata read takes
+the port two cycles later, and the running stream's oldest copy is granted
+fourth, one cycle too late for its next visit. That was traced in the RTL and
+seen in a scratch simulation of the metadata and model units, which is not kept
+in the repository. The specification therefore fixes the release rate only
+while no frame is in progress, and no test of it can catch 28.

@@ -129,9 +129,9 @@ views").
   second draw delays a metadata refresh by a cycle; it shows at the ports only
   when a pick's advance meets a past-due release run in one alignment out of
   eight. The real design also delays a release by one round at some picks
-  (a unit-level sweep found 44 such cases in 2,816, run R12's record), so the
-  specification fixes the release rate only while no frame is in progress, and
-  no test of it can catch 28; it is not equal either, so no proof holds. 94
+  (traced in the RTL, see R12's record), so the specification fixes the
+  release rate only while no frame is in progress, and no test of it can
+  catch 28; it is not equal either, so no proof holds. 94
   of the third draw needs 65,535 drops of one stream (about 5 ms of input).
   The proofs cover functional mode with the other modules left free, and they
   are the project's own; sign-off does not read them.
