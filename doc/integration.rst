@@ -591,7 +591,7 @@ map.
        a group against 150 um
      - 2 um of margin in the reach of a spare group
    * - surviving mutants
-     - default draw 30 of 30 and 17 of 20, ``--seed 2`` 29 of 30 and 19 of 20, ``--seed 3``
+     - default draw 30 of 30 and 17 of 20, ``--seed 2`` 28 or 29 of 30 and 19 of 20, ``--seed 3``
        28 of 30 and 17 of 20 (run R12); survivors 28 (seed 2) and 94 (seed 3)
        are neither caught nor proved equal
      - none at the pins for 28, which stays within the timing the

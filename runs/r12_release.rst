@@ -91,3 +91,16 @@ fourth, one cycle too late for its next visit. That was traced in the RTL and
 seen in a scratch simulation of the metadata and model units, which is not kept
 in the repository. The specification therefore fixes the release rate only
 while no frame is in progress, and no test of it can catch 28.
+
+After R12, commit 235ee5c bounded the testbench's stream loops in the test
+process by a variable. The simulator had inlined every task into that process
+and unrolled each constant loop, which made it one C++ function of 219,644
+lines and the bench build in CI about 18 minutes; it is now 166,067 lines and
+builds in 314 s at four jobs on an idle machine. The twelve runs took 28.9 s
+one after another against 29.7 s for R12's own binary in the same conditions.
+``.ci/run`` on a clean clone of 235ee5c passed in 609 s, with the default
+mutant draw at 30 of 30 and 17 of 20, against 1,417 s on 55b6e2b.
+Both other draws were run again on 235ee5c: the third gave 28 of 30 and 17 of
+20 as before, and the second 28 of 30 and 19 of 20, because sign-off's own
+analysis did not set mutant 25 aside this time (it is proved equal by ``make
+proofs``). Both runs are in ``signoff/r12_mutant_draws.txt``.

@@ -37,6 +37,14 @@ R11's build, ended SIGNOFF FAIL on `electrical` (the spi_miso row, which a
 release may not leave open) and on `record` (the checkout then held R5's
 figures); it was not run again.
 
+One commit after R12 touches a file that a check reads: 235ee5c bounds the
+testbench's stream loops by a variable, so that the simulator no longer unrolls
+them into its one test process. That cut the bench's build from about 18
+minutes to about 5 and leaves its behaviour as it was. `.ci/run` on a clean
+clone of 235ee5c passed in 609 s (bench 34.8 s of runs, default mutant draw 30
+of 30 and 17 of 20); on 55b6e2b it had taken 1,417 s. The later commits change
+documents only.
+
 The RTL is frozen at 3281fdc; no RTL change was made after it. The outline at
 freeze: core 3497.76 x 1598.94 um at 52% utilization of the scan-inserted
 netlist, in a die of 4252 x 2558 um (10,876,616 um2).
@@ -55,7 +63,7 @@ netlist, in a die of 4252 x 2558 um (10,876,616 um2).
 | decap in every free site it fits, filler elsewhere | | no filler run that fits a decap, no empty site |
 | router markers, antennas, DRC, LVS | none | 0, 0, 0, clean |
 | memory BIST on the final netlist | every SRAM | 10 of 10 pass March C-, by instance name |
-| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 44.0 s at a load average of about 10 (sign-off's note), 27.2 s one after another on a quieter machine; gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (seed 2: 29/30 and 19/20; seed 3: 28/30 and 17/20) |
+| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 44.0 s at a load average of about 10 (sign-off's note), 27.2 s one after another on a quieter machine; gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (seed 2: 29/30 or 28/30, as sign-off's own analysis set mutant 25 aside in one run of two, and 19/20; seed 3: 28/30 and 17/20) |
 
 The layout picture above and the placement picture by unit
 ([runs/unit_placement.png](runs/unit_placement.png)) are of R11's final layout,
@@ -137,7 +145,8 @@ views").
   are the project's own; sign-off does not read them.
 - The bench's wall time follows the machine's load: sign-off's figure in R12
   was 44.0 s, over the 40 s it asks for, at a load average of about 10; the
-  same runs took 27.2 s one after another at about 3.
+  same runs took 27.2 s one after another at about 3, and 34.8 s in CI on
+  235ee5c.
 - The bench's own model of a cut packet now expects IN_ERROR only for cuts of
   eight bytes or more, but no check reads the flag at that point, so that
   change was not seen to fail. A cut packet of a disabled stream is not
