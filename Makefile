@@ -21,7 +21,7 @@ FLOW_CONFIG := $(wildcard flow/config.tcl)
 
 SYNTH_DIR := $(BBMUX_BUILD)/synth
 
-.PHONY: all synth floorplan place cts route eco finish gds views equiv bench proofs early check-floorplan xcheck test signoff clean
+.PHONY: all synth floorplan place cts route eco finish gds views equiv bench long-runs proofs early check-floorplan xcheck test signoff clean
 
 all: place
 
@@ -122,6 +122,21 @@ endif
 bench:
 	$(SIGNOFF) run signoff/bbmux.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
+# testbench runs too long for the sign-off's time budget, on the RTL
+LONG_RUNS := drop_count
+LONG_DIR  := $(BBMUX_BUILD)/long-runs
+
+long-runs:
+	@mkdir -p $(LONG_DIR)
+	@for run in $(LONG_RUNS); do \
+		if BBMUX_SIM="$(BENCH_RTL_SIM)" scripts/bench_test.sh $$run $$run $(RTL) > $(LONG_DIR)/$$run.log 2>&1; then \
+			grep '^PASS ' $(LONG_DIR)/$$run.log; \
+		else \
+			grep '^FAIL ' $(LONG_DIR)/$$run.log || echo "FAIL $$run: no result, see $(LONG_DIR)/$$run.log"; \
+			exit 1; \
+		fi; \
+	done
+
 # proofs that surviving mutants change nothing at the core's ports, with the one on a
 # caught mutant that must fail; one proof engine a job
 PROOF_JOBS ?= 2
@@ -153,6 +168,7 @@ xcheck:
 # what CI runs; each step in its own make so that equiv finds the placed database
 test:
 	$(MAKE) bench
+	$(MAKE) long-runs
 	$(MAKE) xcheck
 	$(MAKE) place
 	$(MAKE) equiv

@@ -143,8 +143,11 @@ The adapter opens a packet when it takes the packet's first word (bytes 0 to
 discards that packet whole and sets ``STATUS.IN_ERROR``. An abort word that
 finds none is ignored and sets nothing. This holds whatever the adapter decided
 for the packet by its first word (see "Mode adaptation"), so a cut packet of a
-disabled stream sets the bit too. What a cut does therefore depends on how many
-bytes of the packet came before the new ``in_sop``:
+disabled stream sets the bit too. The first word's decision also stands for
+the counters: a cut null packet that was deleted counts in the DNP counter, and
+a cut packet that found its ring full counts in ``STREAM_STAT.DROP_COUNT``.
+What a cut does therefore depends on how many bytes of the packet came before
+the new ``in_sop``:
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +162,8 @@ bytes of the packet came before the new ``in_sop``:
 For example, a packet cut after 7 bytes leaves ``STATUS.IN_ERROR`` clear and
 one cut after 8 bytes sets it. The testbench's ``input_errors`` run cuts
 packets after 5 and 7 bytes, then after 8, then after 100 and 187, and reads
-the bit after each group.
+the bit after each group, and then cuts a packet of a disabled stream after 8
+bytes.
 
 FIFO word: bit 69 abort, bit 68 start of packet, bit 67 end of packet, bits
 66:64 stream, bits 63:0 data.
@@ -240,6 +244,13 @@ word:
    moment the first word is taken is its timestamp. At the last word the slot
    and a metadata entry {DNP, ISCR} are committed, and the DNP counter returns
    to zero.
+
+``DROP_COUNT`` stops at 65,535, as ``LATE_COUNT`` does. The testbench's
+``drop_count`` run fills the data ring of one stream with no frame requested,
+then sends 65,537 packets cut after their first word, each dropped at that word,
+and reads the counter one short of its limit and two beyond it. At about 5.3 ms
+of input that run is too long for the sign-off's testbench runs, so ``make
+test`` runs it on the RTL with the project's simulator.
 
 The adapter computes the packet's CRC-8 over bytes 1 to 187 (the useful part
 without the sync byte) and stores it in bits 31:24 of the 24th word. The CRC-8
