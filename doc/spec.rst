@@ -318,12 +318,25 @@ must stay below that.
 A packet of stream ``s`` with timestamp ``t`` is due at the receiver at
 ``t + DELAY[s]``, when the receiver's own buffer hands it on. The model of
 stream ``s`` holds the packets that have been given to a frame and not yet
-released. The release engine visits one stream a cycle in turn; it releases the
-model's oldest packet when the current ISCR minus its due time is not negative.
-While no frame is in progress, a run of past-due packets therefore leaves each
-stream's model at one packet every eight cycles.
-Packets given to a frame count in the model from the pick, which is
+released. Packets given to a frame count in the model from the pick, which is
 conservative by at most one frame.
+
+The release engine visits one stream a cycle in turn, stream ``s`` in the core
+cycles ``s``, ``s + 8``, ``s + 16`` and so on. Cycle 0 starts at the edge that
+releases the core from the chip reset (the second rising ``clk`` edge after
+``rst_n`` rises), and again when a BIST run ends. A visit in cycle ``v``
+releases the model's oldest packet when the ISCR of cycle ``v + 2`` minus the
+packet's due time is not negative, and the model occupancy is one lower from
+cycle ``v + 4``. A run of past-due packets therefore leaves each stream's model
+at one packet every eight cycles.
+
+Frames keep that pace, with one exception. At a pick of a stream whose model is
+empty and which keeps packets in the chip, the picked stream's two register
+copies and the frame builder's first metadata read come before the next
+refresh of the other streams of its metadata macro, and the run of such a
+stream can lose one round. The testbench's ``iscr_wrap`` run picks stream 2,
+with one packet in its model and one left in the chip, in the cycle of one of
+stream 0's releases, and reads stream 0's occupancy 20 rounds into the run.
 
 Scheduler
 ---------
@@ -472,6 +485,12 @@ A write is loaded at the 40th rising edge into a holding register that only
 the chip reset clears, and a toggle hands it to the core, so ``spi_cs_n`` may
 rise right after the last edge. A read hands the address over after the 8th
 edge, and the core returns the data with a toggle before the 16th edge.
+
+The core takes each toggle through a two-stage synchronizer. A write takes
+effect at the end of the second core cycle after the one in which its 40th
+rising edge falls, and a read takes the register's value in the second core
+cycle after the one of its 8th rising edge. An edge within a core edge's setup
+or hold window can add one cycle to either.
 
 Memory BIST
 -----------
