@@ -566,7 +566,7 @@ change ``scan_en`` in the same window as the scan data (BBMUX specification,
 Listed misses
 -------------
 
-These items are open at release 1.1. None changes the pinout or the register
+These items are open at release 1.2. None changes the pinout or the register
 map.
 
 .. list-table::
@@ -591,11 +591,12 @@ map.
        a group against 150 um
      - 2 um of margin in the reach of a spare group
    * - surviving mutants
-     - default draw 30 of 30 and 17 of 20, ``--seed 2`` 28 or 29 of 30 and 19 of 20, ``--seed 3``
-       28 of 30 and 17 of 20 (run R12); survivors 28 (seed 2) and 94 (seed 3)
-       are neither caught nor proved equal
-     - none at the pins for 28, which stays within the timing the
-       specification leaves free; 94 needs 65,535 drops of one stream
+     - default draw 30 of 30 and 17 of 20 (run R13), ``--seed 2`` 29 of 30 and
+       19 of 20, ``--seed 3`` 28 of 30 and 17 of 20 (on 81ed306); every
+       survivor is proved equal, except 94 of the third draw, which the
+       ``drop_count`` run of ``make long-runs`` catches outside sign-off's
+       40 s
+     - none
    * - repeated blocks in the RTL
      - register decoders and lane logic listed by the duplicates tool
      - none, left as they are under the RTL freeze

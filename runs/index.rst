@@ -163,3 +163,14 @@ each run that decided something is linked in the last column.
      - 0 DRC, 0 router
      - 704,100 standard cells (36,108)
      - :doc:`r12_release`
+   * - R13
+     - 422e5e7 (release 1.2)
+     - clean clone, layout stages built there (same inputs as R11), whole
+       sign-off run with ``--record``, own checks, views
+     - +0.898 (sign-off)
+     - 0.00
+     - +0.079 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 704,100 standard cells (36,108)
+     - :doc:`r13_release`

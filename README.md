@@ -21,35 +21,28 @@ integration. The runs and their records are in [runs/](runs/index.rst).
 
 ## Status
 
-**Release 1.1, not signed off.** Release 1.1 is commit 55b6e2b. `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of it (run R12 in
-[runs/](runs/index.rst), 60 minutes, with the layout stages built in the same
-clone at 7a70ae6, whose flow inputs are the same) ran the whole `signoff run`
-in the func, shift, capture and bist modes at the three corners, then every
-own check and the hand-off views. The verdict was SIGNOFF OPEN: 28 checks
-passed and `electrical` stayed open on the one row in
-[signoff/pending](signoff/pending) (spi_miso's load); every own check passed
-and every view was written and checked. The layout is R11's, byte for byte,
-and `runs/signoff.csv` holds the figures that both runs recorded. Release 1.1
-changes the testbench, the specification and the mutant proofs; the RTL,
-constraints and flow are those of release 1.0 (commit 9fa6e5e, run R11). `signoff run --release`, tried once on
-R11's build, ended SIGNOFF FAIL on `electrical` (the spi_miso row, which a
-release may not leave open) and on `record` (the checkout then held R5's
-figures); it was not run again.
-
-One commit after R12 touches a file that a check reads: 235ee5c bounds the
-testbench's stream loops by a variable, so that the simulator no longer unrolls
-them into its one test process. That cut the bench's build from about 18
-minutes to about 5 and leaves its behaviour as it was. `.ci/run` on a clean
-clone of 235ee5c passed in 609 s (bench 34.8 s of runs, default mutant draw 30
-of 30 and 17 of 20); on 55b6e2b it had taken 1,417 s. The later commits change
-documents only.
+**Release 1.2, not signed off.** Release 1.2 is commit 422e5e7. `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of it (run R13 in
+[runs/](runs/index.rst), 44 minutes for the sign-off, its own checks and the
+views, after 9 minutes of layout stages) ran the whole `signoff run` in the
+func, shift, capture and bist modes at the three corners, then every own check
+and the hand-off views. The verdict was SIGNOFF OPEN: 28 checks passed and
+`electrical` stayed open on the one row in [signoff/pending](signoff/pending)
+(spi_miso's load); every own check passed and every view was written and
+checked. The final DEF and the synthesized netlist are R11's and R12's, byte
+for byte, and `runs/signoff.csv` holds the figures that all three runs
+recorded. Release 1.2 changes the testbench, the specification and `make
+test`; the RTL, constraints and flow are those of release 1.0 (commit
+9fa6e5e, run R11). `signoff run --release`, tried once on R11's build, ended
+SIGNOFF FAIL on `electrical` (the spi_miso row, which a release may not leave
+open) and on `record` (the checkout then held R5's figures); it was not run
+again.
 
 The RTL is frozen at 3281fdc; no RTL change was made after it. The outline at
 freeze: core 3497.76 x 1598.94 um at 52% utilization of the scan-inserted
 netlist, in a die of 4252 x 2558 um (10,876,616 um2).
 
-| Target (specification) | Limit | Measured (R12) |
+| Target (specification) | Limit | Measured (R13) |
 |---|---|---|
 | core clock, slow corner, 5% OCV, 0.3 ns setup uncertainty | 9.708 ns | setup slack +0.898 ns, hold slack +0.079 ns, in func, shift, capture and bist at every corner |
 | scan shift and capture | 25 MHz | shift and capture timed in their own modes; 4 chains of 1,642, 1,642, 1,642 and 1,641 flops shifted on the final netlist |
@@ -63,14 +56,38 @@ netlist, in a die of 4252 x 2558 um (10,876,616 um2).
 | decap in every free site it fits, filler elsewhere | | no filler run that fits a decap, no empty site |
 | router markers, antennas, DRC, LVS | none | 0, 0, 0, clean |
 | memory BIST on the final netlist | every SRAM | 10 of 10 pass March C-, by instance name |
-| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 44.0 s at a load average of about 10 (sign-off's note), 27.2 s one after another on a quieter machine; gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (seed 2: 29/30 or 28/30, as sign-off's own analysis set mutant 25 aside in one run of two, and 19/20; seed 3: 28/30 and 17/20) |
+| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 39.6 s at a load average of about 8; gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (seed 2: 29/30 and 19/20; seed 3: 28/30 and 17/20, on 81ed306); `make long-runs` (`drop_count`, 5.4 ms simulated) passes |
 
 The layout picture above and the placement picture by unit
 ([runs/unit_placement.png](runs/unit_placement.png)) are of R11's final layout,
-which R12 rebuilt unchanged.
+which R12 and R13 rebuilt unchanged.
 `make views` rebuilds the hand-off views from the final database into
 `build/bbmux/views/` (see [doc/integration.rst](doc/integration.rst), "Hand-off
 views").
+
+## Closed in release 1.2
+
+- Every surviving mutant of the three draws is now caught or proved equal.
+  Mutant 28 of the second draw is caught by `pick_in_run` in `iscr_wrap`: a
+  pick of stream 2, with a packet in its model and one left in the chip, lands
+  in the cycle of one of stream 0's past-due releases, and one read placed to
+  the cycle finds stream 0's model occupancy one too high on the mutant. For
+  that check the specification now gives the release engine's visit cycles,
+  the cycles at which an SPI write takes effect and a read takes its value, and
+  that frames keep the release pace except at a pick of a stream whose model is
+  empty and which keeps packets in the chip. Mutant 94 of the third draw (the
+  drop counter wraps instead of stopping) needs 65,537 drops, about 5.4 ms of
+  input, far beyond sign-off's 40 s for all runs; the `drop_count` run catches
+  it and runs in `make test` (`make long-runs`) on the RTL, so sign-off's own
+  third draw still lists it as a survivor. The other survivors (96, 104, 109;
+  25, 95; 7, 24, 93, 102) are proved equal by `make proofs`.
+- Cut packets: the specification states that the counts of a cut packet's
+  first word stand (a deleted null packet counts in DNP, a full ring in
+  DROP_COUNT), the bench model counts both, and `input_errors` now cuts a
+  packet of a disabled stream (IN_ERROR set), cuts an NPD stream's null packet
+  after its first word (seen in the next UP's DNP byte) and compares IN_ERROR
+  with the model after the short cuts, where the model's rule for cuts within
+  eight bytes was seen to fail once.
 
 ## Closed in release 1.1
 
@@ -133,25 +150,21 @@ views").
   corner and +2.449 ns of hold at the fast one. The row stays in
   [signoff/pending](signoff/pending); the cause is the kit's characterization
   range.
-- Mutants: two survivors are neither caught nor proved equal. 28 of the
-  second draw delays a metadata refresh by a cycle; it shows at the ports only
-  when a pick's advance meets a past-due release run in one alignment out of
-  eight. The real design also delays a release by one round at some picks
-  (traced in the RTL, see R12's record), so the specification fixes the
-  release rate only while no frame is in progress, and no test of it can
-  catch 28; it is not equal either, so no proof holds. 94
-  of the third draw needs 65,535 drops of one stream (about 5 ms of input).
-  The proofs cover functional mode with the other modules left free, and they
-  are the project's own; sign-off does not read them.
-- The bench's wall time follows the machine's load: sign-off's figure in R12
-  was 44.0 s, over the 40 s it asks for, at a load average of about 10; the
-  same runs took 27.2 s one after another at about 3, and 34.8 s in CI on
-  235ee5c.
-- The bench's own model of a cut packet now expects IN_ERROR only for cuts of
-  eight bytes or more, but no check reads the flag at that point, so that
-  change was not seen to fail. A cut packet of a disabled stream is not
-  checked, and the overflow case in which a first word is completed while an
-  abort word waits is not checked for IN_ERROR on its own.
+- Mutants: sign-off's own third draw lists 94 as a survivor, because the run
+  that catches it (`drop_count`, 13 s in Verilator, about a minute in the
+  four-state simulator) does not fit its 40 s budget and runs only in `make
+  test`. The proofs cover functional mode with the other modules left free,
+  and they are the project's own; sign-off does not read them.
+- The bench's wall time follows the machine's load and stands near sign-off's
+  limit: 39.6 s for the twelve runs in R13 at a load average of about 8, 44.0 s
+  in R12 at about 10, and 32.4 s one after another on a quiet machine (R13's
+  binary). A busier machine during sign-off takes it over 40 s, which sign-off
+  notes.
+- The overflow case in which a first word is completed while an abort word
+  waits is not checked for IN_ERROR on its own, and `pick_in_run` checks one
+  of the four alignments of a pick against the release visits that a port
+  request can reach (the one that catches mutant 28); the other three were
+  seen to pass only in a scratch run of the design with no mutant on.
 - Placed cells are 36,108 against the first plan of 31,000; the planned size
   now follows the measured breakdown in the specification. Spare cells take
   1.34% of the cell area against "near 1%", and the farthest point is 148 um
@@ -174,7 +187,8 @@ versions and the step each one runs. The IHP SG13G2 kit is read from
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: the lock, design, bench, mutant and coverage checks of `signoff`, a four-state run of the RTL, the flow through placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the floorplan check with its failing case |
+| `make test` | what CI runs: the lock, design, bench, mutant and coverage checks of `signoff`, the long testbench runs, a four-state run of the RTL, the flow through placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the floorplan check with its failing case |
+| `make long-runs` | the testbench runs that are too long for sign-off's 40 s (`drop_count`), on the RTL with the four-state simulator, into `build/bbmux/long-runs/` |
 | `make route` | synthesis, floorplan, scan, power grid, placement, clock tree, routing |
 | `make eco` | the scripted ECO round on the routed database |
 | `make signoff` | the flow to the merged GDS (`make gds`), the whole `signoff run`, then `make checks` and `make views`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
