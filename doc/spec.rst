@@ -222,8 +222,10 @@ The testbench's ``fifo_full`` run exercises this with ``clk`` stopped while
 is lost exactly when one of its own words finds no room, also when the FIFO was
 filled by the last word of the packet before. After each trial it reads
 ``STATUS.IN_ERROR`` against the table above and clears it. Only the trial that
-loses the ninth word of a packet sets the bit, and the trial whose extra packet
-loses its first word leaves it clear.
+loses the ninth word of a packet sets the bit. The trial whose extra packet
+loses its first word leaves it clear, and so does the last trial, in which a
+second extra packet completes its first word while the abort word waits; both
+extra packets vanish there.
 
 Mode adaptation
 ---------------
