@@ -250,7 +250,7 @@ testbench ``bbmux_tb`` selected with ``+test=NAME``.
      - the stage logs of R8, which report every scene
 
 The testbench runs, own checks and sign-off checks named in the last column
-were last run in R13, the sign-off run of release 1.2 at commit 422e5e7, and
+were last run in R14, the sign-off run of release 1.2 at commit b882385, and
 passed there; the records and stage logs named there belong to the runs they
-name. Sign-off as a whole stayed open in R13 on one row that no case above
+name. Sign-off as a whole stayed open in R14 on one row that no case above
 covers, spi_miso's board load beyond the pad's delay tables.

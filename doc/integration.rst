@@ -591,7 +591,7 @@ map.
        a group against 150 um
      - 2 um of margin in the reach of a spare group
    * - surviving mutants
-     - default draw 30 of 30 and 17 of 20 (run R13), ``--seed 2`` 29 of 30 and
+     - default draw 30 of 30 and 17 of 20 (run R14), ``--seed 2`` 29 of 30 and
        19 of 20, ``--seed 3`` 28 of 30 and 17 of 20 (on 81ed306); every
        survivor is proved equal, except 94 of the third draw, which the
        ``drop_count`` run of ``make long-runs`` catches outside sign-off's

@@ -164,7 +164,7 @@ each run that decided something is linked in the last column.
      - 704,100 standard cells (36,108)
      - :doc:`r12_release`
    * - R13
-     - 422e5e7 (release 1.2)
+     - 422e5e7 (release 1.2 candidate)
      - clean clone, layout stages built there (same inputs as R11), whole
        sign-off run with ``--record``, own checks, views
      - +0.898 (sign-off)
@@ -174,3 +174,14 @@ each run that decided something is linked in the last column.
      - 0 DRC, 0 router
      - 704,100 standard cells (36,108)
      - :doc:`r13_release`
+   * - R14
+     - b882385 (release 1.2)
+     - R13's clone, layout stages up to date, whole sign-off run with
+       ``--record``, own checks, views
+     - +0.898 (sign-off)
+     - 0.00
+     - +0.079 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 704,100 standard cells (36,108)
+     - :doc:`r14_release`

@@ -1,8 +1,9 @@
-R13: release 1.2
-================
+R13: release 1.2 candidate
+==========================
 
 R13 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
-commit 422e5e7. Release 1.2 changes the testbench, the specification and
+commit 422e5e7. R14 repeated it on b882385, which adds one ``fifo_full`` trial
+and became release 1.2 (:doc:`r14_release`). Release 1.2 changes the testbench, the specification and
 ``make test``, and leaves the RTL, the constraints and the flow as they were in
 R11. ``make gds THREADS=8`` built the layout stages in the clone first (9
 minutes), while the clone stood at 81ed306, whose flow inputs are those of

@@ -21,28 +21,28 @@ integration. The runs and their records are in [runs/](runs/index.rst).
 
 ## Status
 
-**Release 1.2, not signed off.** Release 1.2 is commit 422e5e7. `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of it (run R13 in
-[runs/](runs/index.rst), 44 minutes for the sign-off, its own checks and the
-views, after 9 minutes of layout stages) ran the whole `signoff run` in the
+**Release 1.2, not signed off.** Release 1.2 is commit b882385. `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` on it (run R14 in [runs/](runs/index.rst),
+51 minutes, in the clone of the first run of these changes, R13 on 422e5e7,
+whose layout stages it found up to date) ran the whole `signoff run` in the
 func, shift, capture and bist modes at the three corners, then every own check
 and the hand-off views. The verdict was SIGNOFF OPEN: 28 checks passed and
 `electrical` stayed open on the one row in [signoff/pending](signoff/pending)
 (spi_miso's load); every own check passed and every view was written and
-checked. The final DEF and the synthesized netlist are R11's and R12's, byte
-for byte, and `runs/signoff.csv` holds the figures that all three runs
-recorded. Release 1.2 changes the testbench, the specification and `make
-test`; the RTL, constraints and flow are those of release 1.0 (commit
-9fa6e5e, run R11). `signoff run --release`, tried once on R11's build, ended
-SIGNOFF FAIL on `electrical` (the spi_miso row, which a release may not leave
-open) and on `record` (the checkout then held R5's figures); it was not run
-again.
+checked. R13 gave the same verdict. The final DEF and the synthesized netlist
+are those of R11 and R12, byte for byte, and `runs/signoff.csv` holds the
+figures that all four runs recorded. Release 1.2 changes the testbench, the
+specification and `make test`; the RTL, constraints and flow are those of
+release 1.0 (commit 9fa6e5e, run R11). `signoff run --release`, tried once on
+R11's build, ended SIGNOFF FAIL on `electrical` (the spi_miso row, which a
+release may not leave open) and on `record` (the checkout then held R5's
+figures); it was not run again.
 
 The RTL is frozen at 3281fdc; no RTL change was made after it. The outline at
 freeze: core 3497.76 x 1598.94 um at 52% utilization of the scan-inserted
 netlist, in a die of 4252 x 2558 um (10,876,616 um2).
 
-| Target (specification) | Limit | Measured (R13) |
+| Target (specification) | Limit | Measured (R14) |
 |---|---|---|
 | core clock, slow corner, 5% OCV, 0.3 ns setup uncertainty | 9.708 ns | setup slack +0.898 ns, hold slack +0.079 ns, in func, shift, capture and bist at every corner |
 | scan shift and capture | 25 MHz | shift and capture timed in their own modes; 4 chains of 1,642, 1,642, 1,642 and 1,641 flops shifted on the final netlist |
@@ -56,11 +56,11 @@ netlist, in a die of 4252 x 2558 um (10,876,616 um2).
 | decap in every free site it fits, filler elsewhere | | no filler run that fits a decap, no empty site |
 | router markers, antennas, DRC, LVS | none | 0, 0, 0, clean |
 | memory BIST on the final netlist | every SRAM | 10 of 10 pass March C-, by instance name |
-| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 39.6 s at a load average of about 8; gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (seed 2: 29/30 and 19/20; seed 3: 28/30 and 17/20, on 81ed306); `make long-runs` (`drop_count`, 5.4 ms simulated) passes |
+| testbench on RTL and both netlists, coverage, mutants | runs under 40 s together | 12 runs in 42.7 s at a load average of 9 to 11 (sign-off's note; 39.6 s in R13); gate level 24 of 24, lines 99.85%, branches 99.80%, mutants 30/30 and 17/20 (seed 2: 29/30 and 19/20; seed 3: 28/30 and 17/20, on 81ed306); `make long-runs` (`drop_count`, 5.4 ms simulated) passes |
 
 The layout picture above and the placement picture by unit
 ([runs/unit_placement.png](runs/unit_placement.png)) are of R11's final layout,
-which R12 and R13 rebuilt unchanged.
+which R12, R13 and R14 rebuilt unchanged.
 `make views` rebuilds the hand-off views from the final database into
 `build/bbmux/views/` (see [doc/integration.rst](doc/integration.rst), "Hand-off
 views").
@@ -88,6 +88,9 @@ views").
   after its first word (seen in the next UP's DNP byte) and compares IN_ERROR
   with the model after the short cuts, where the model's rule for cuts within
   eight bytes was seen to fail once.
+- Input FIFO overflow: `fifo_full` ends with a trial in which a second packet
+  completes its first word while the abort word waits; both packets must
+  vanish and IN_ERROR must stay clear.
 
 ## Closed in release 1.1
 
@@ -155,16 +158,15 @@ views").
   four-state simulator) does not fit its 40 s budget and runs only in `make
   test`. The proofs cover functional mode with the other modules left free,
   and they are the project's own; sign-off does not read them.
-- The bench's wall time follows the machine's load and stands near sign-off's
-  limit: 39.6 s for the twelve runs in R13 at a load average of about 8, 44.0 s
-  in R12 at about 10, and 32.4 s one after another on a quiet machine (R13's
-  binary). A busier machine during sign-off takes it over 40 s, which sign-off
-  notes.
-- The overflow case in which a first word is completed while an abort word
-  waits is not checked for IN_ERROR on its own, and `pick_in_run` checks one
-  of the four alignments of a pick against the release visits that a port
-  request can reach (the one that catches mutant 28); the other three were
-  seen to pass only in a scratch run of the design with no mutant on.
+- The bench's wall time stands near sign-off's 40 s and moves with the host:
+  42.7 s for the twelve runs in R14 (sign-off's note), 39.6 s in R13 and
+  44.0 s in R12. One after another on an otherwise idle machine the same runs
+  took 30.0 to 45.0 s over the day (R12's, R13's and R14's binaries, see R14's
+  record).
+- `pick_in_run` checks one of the four alignments of a pick against the
+  release visits that a port request can reach (the one that catches mutant
+  28); the other three were seen to pass only in a scratch run of the design
+  with no mutant on.
 - Placed cells are 36,108 against the first plan of 31,000; the planned size
   now follows the measured breakdown in the specification. Spare cells take
   1.34% of the cell area against "near 1%", and the farthest point is 148 um
