@@ -38,6 +38,11 @@ R11's build, ended SIGNOFF FAIL on `electrical` (the spi_miso row, which a
 release may not leave open) and on `record` (the checkout then held R5's
 figures); it was not run again.
 
+`.ci/run` on a clean clone of 24d63ca, which holds release 1.2 and the
+documents of R14, passed in 826 s (sign-off's bench, coverage and default
+mutant draw, then `make long-runs`, the four-state run, placement, equivalence
+and the floorplan checks). The later commits change documents only.
+
 The RTL is frozen at 3281fdc; no RTL change was made after it. The outline at
 freeze: core 3497.76 x 1598.94 um at 52% utilization of the scan-inserted
 netlist, in a die of 4252 x 2558 um (10,876,616 um2).
@@ -80,7 +85,9 @@ views").
   input, far beyond sign-off's 40 s for all runs; the `drop_count` run catches
   it and runs in `make test` (`make long-runs`) on the RTL, so sign-off's own
   third draw still lists it as a survivor. The other survivors (96, 104, 109;
-  25, 95; 7, 24, 93, 102) are proved equal by `make proofs`.
+  25, 95; 7, 24, 93, 102) are proved equal by `make proofs` (12 of 12 as
+  expected, run again on c8ef415 in 258 s). The draws of both seeds are in
+  [runs/signoff/r13_mutant_draws.txt](runs/signoff/r13_mutant_draws.txt).
 - Cut packets: the specification states that the counts of a cut packet's
   first word stand (a deleted null packet counts in DNP, a full ring in
   DROP_COUNT), the bench model counts both, and `input_errors` now cuts a
