@@ -35,16 +35,19 @@ KIT_SIM_MODELS := -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   +define+FUNCTIONAL
 XCHECK_SIM      = poppy sim --top bbmux_xcheck_tb --seed 1 --timescale 1ns/1ps $(KIT_SIM_MODELS) $(SIM_DEFINES)
 
+# SIM_PLUSARGS adds run-time arguments, such as the speed grade's core period (+period_ns=8.333)
+SIM_PLUSARGS ?=
+
 # netlist simulation: poppy with the kit's models, without timing; SIM_DEFINES gives the
 # revision's define (+define+BBMUX_REVISION=1 for A1) to the testbench and RTL
-NETLIST_SIM   = poppy sim --seed 1 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL $(SIM_DEFINES)
+NETLIST_SIM   = poppy sim --seed 1 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL $(SIM_DEFINES) $(SIM_PLUSARGS)
 SCAN_SIM      = $(NETLIST_SIM) --top bbmux_scan_tb
 
 # the workload test on the final netlist, writing the switching activity of its nets as SAIF to $(1)
 WORKLOAD_SIM  = $(NETLIST_SIM) --top bbmux_tb $(KIT_SIM_MODELS) +test=workload --activity $(1) --activity-scope bbmux_tb.dut
 
 # the testbench on the RTL and on the final netlist, on THREADS threads
-BENCH_RTL_SIM     = poppy sim --seed 1 --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --top bbmux_tb $(KIT_SIM_MODELS) $(SIM_DEFINES)
+BENCH_RTL_SIM     = poppy sim --seed 1 --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --top bbmux_tb $(KIT_SIM_MODELS) $(SIM_DEFINES) $(SIM_PLUSARGS)
 BENCH_NETLIST_SIM = $(NETLIST_SIM) --threads $(THREADS) --build-threads $(THREADS) --top bbmux_tb $(KIT_SIM_MODELS)
 
 # every flop of the chip starts from a value drawn from the seed $(1)
