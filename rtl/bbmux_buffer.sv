@@ -146,6 +146,29 @@ module bbmux_buffer (
             end
         end
 
+`ifdef BBMUX_GRADE
+        // Speed grade BBMUX-120: the capture register loads the macro's pins with no gate in
+        // front, on reads only, and the word is cleared behind it, where the next stage has a
+        // whole cycle. cap_word is the same in every cycle as the clearing register gives.
+        assign cap_load = read_q[s];
+
+        bbmux_clock_gate u_cap_gate (
+            .clk       (clk),
+            .enable    (cap_load),
+            .test_en   (test_en),
+            .gated_clk (cap_clk)
+        );
+
+        always_ff @(posedge cap_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                cap_q <= '0;
+            end else begin
+                cap_q <= dout;
+            end
+        end
+
+        assign cap_word[s] = cap_valid_q[s] ? cap_q : '0;
+`else
         assign cap_load = read_q[s] || cap_valid_q[s];
 
         bbmux_clock_gate u_cap_gate (
@@ -166,6 +189,7 @@ module bbmux_buffer (
         end
 
         assign cap_word[s] = cap_q;
+`endif
     end
 
     // eastward OR chain, one register a macro pair

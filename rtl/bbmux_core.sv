@@ -374,6 +374,9 @@ module bbmux_core #(
         .clk         (clk),
         .rst_n       (rst_core_n),
         .test_en     (scan_en),
+`ifdef BBMUX_GRADE
+        .test_mode   (test_mode),
+`endif
         .block_req   (bist_busy),
         .out_req     (out_req),
         .word_valid  (word_valid),

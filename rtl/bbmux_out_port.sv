@@ -5,6 +5,9 @@ module bbmux_out_port (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_en,
+`ifdef BBMUX_GRADE
+    input  logic        test_mode,
+`endif
     input  logic        block_req,
     input  logic        out_req,
     input  logic        word_valid,
@@ -36,7 +39,27 @@ module bbmux_out_port (
     // would eat the setup margin that the forwarded clock leaves in use.
     logic req_in;
 
+`ifdef BBMUX_GRADE
+    // Speed grade BBMUX-120: in scan capture the tester drives out_req against clk with no
+    // hold margin, and the delay cells that this needs would sit on the functional path, whose
+    // setup the 60 MHz out_clk leaves short. Capture therefore takes the pin through a register
+    // of its own, and only that register's input gets the delay; in use (test_mode low) the
+    // pin goes straight to req_pending as before, and the register's input is held low, so that
+    // no functional path ends there.
+    logic req_test_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req_test_q <= 1'b0;
+        end else begin
+            req_test_q <= out_req & test_mode;
+        end
+    end
+
+    assign req_in = (test_mode ? req_test_q : out_req) & ~test_en;
+`else
     assign req_in = out_req & ~test_en;
+`endif
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
