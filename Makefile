@@ -91,9 +91,10 @@ gds: finish
 # The target reads the final outputs as they are and builds no stage, so that views can be made
 # from a database built elsewhere. Modes and corners are those of the sign-off configuration.
 SIGNOFF_CONFIG := signoff/bbmux_common.toml
+export BBMUX_MODES ?= signoff/bbmux_modes.toml
 SIGNOFF_OUT ?= build/signoff/bbmux
 VIEWS_DIR = $(BBMUX_BUILD)/views
-VIEW_MODES = $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); print(" ".join(m["name"] + "=" + ":".join(m["sdc"]) for m in config["mode"]))')
+VIEW_MODES = $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(BBMUX_MODES)", "rb")); print(" ".join(m["name"] + "=" + ":".join(m["sdc"]) for m in config["mode"]))')
 VIEW_CORNERS = $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); print(" ".join(c["name"] + "=" + c["role"] for c in config["corner"]))')
 VIEW_SCRIPTS := scripts/views.sh scripts/views.tcl scripts/views_liberty.tcl scripts/check_views.tcl scripts/check_views.py scripts/layout.tcl
 
@@ -101,7 +102,7 @@ views:
 	@for file in $(FINAL).odb $(FINAL).def $(FINAL).gds; do \
 		[ -f $$file ] || { echo "views: $$file does not exist, so the final database must be built first (make gds)"; exit 1; }; \
 	done
-	$(call stage,views,$(FINAL).odb $(FINAL).def $(FINAL).gds $(VIEW_SCRIPTS) $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(SDC) $(FLOW_CONFIG) flow/bondpad_bbmux.lef $(SIGNOFF_CONFIG),$(PNR_VERSION) $(VIEW_MODES) $(VIEW_CORNERS),$(VIEWS_DIR)/summary.txt,\
+	$(call stage,views,$(FINAL).odb $(FINAL).def $(FINAL).gds $(VIEW_SCRIPTS) $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(SDC) $(FLOW_CONFIG) flow/bondpad_bbmux.lef $(SIGNOFF_CONFIG) $(BBMUX_MODES),$(PNR_VERSION) $(VIEW_MODES) $(VIEW_CORNERS),$(VIEWS_DIR)/summary.txt,\
 		BBMUX_PARASITICS=$(SIGNOFF_OUT)/parasitics BBMUX_PNR="$(PNR) $(PNR_OPTIONS)" BBMUX_VIEW_MODES="$(VIEW_MODES)" BBMUX_VIEW_CORNERS="$(VIEW_CORNERS)" scripts/views.sh)
 	@cat $(VIEWS_DIR)/summary.txt
 
@@ -293,3 +294,47 @@ clean:
 	rm -rf $(BBMUX_BUILD) $(A1_BUILD) build/signoff-ci build/signoff-early
 
 include checks.mk
+
+# Speed grade BBMUX-120: revision A1's function at a 120 MHz core clock on the same die, pad ring
+# and pinout, a full-mask build of its own (doc/spec.rst, "Speed grade BBMUX-120"). The grade's
+# define selects the RTL changes that its paths need; its constraints set the 8.333 ns period,
+# and BBMUX_GRADE selects its layout settings in flow/config.tcl.
+G120_BUILD   := build/bbmux120
+G120_DEFINES := BBMUX_REVISION=1 BBMUX_GRADE=120
+G120_SDC     := constraints/bbmux120_func.sdc
+G120_SIGNOFF := build/signoff/bbmux120
+G120_VARS    := BBMUX_BUILD=$(G120_BUILD) BBMUX_DEFINES="$(G120_DEFINES)" BBMUX_SDC=$(G120_SDC) BBMUX_GRADE=120 \
+                BBMUX_MODES=signoff/bbmux120_modes.toml SIGNOFF_OUT=$(G120_SIGNOFF) \
+                SIM_DEFINES=+define+BBMUX_REVISION=1+BBMUX_GRADE=120 SIM_PLUSARGS=+period_ns=8.333
+
+.PHONY: synth-120 floorplan-120 place-120 cts-120 route-120 eco-120 finish-120 gds-120 equiv-120 checks-120 check-cases-120 views-120 grade-paths-120 signoff-120 groups-120
+
+synth-120 floorplan-120 place-120 cts-120 route-120 eco-120 finish-120 gds-120 equiv-120 checks-120 check-cases-120 views-120 grade-paths-120:
+	$(MAKE) $(@:-120=) $(G120_VARS)
+
+# The SRAM read, the SRAM inputs, the output words and out_req, each mode and corner on sign-off's
+# parasitics: setup at the slow corner, hold at every corner (doc/design_review.rst, G1, G3, G5)
+PATHS_DIR = $(BBMUX_BUILD)/grade-paths
+
+.PHONY: grade-paths
+grade-paths:
+	@mkdir -p $(PATHS_DIR)
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+		name=$${mode%%=*}_$${corner%%=*}; \
+		BBMUX_PATHS_CORNER=$${corner%%=*} BBMUX_PATHS_MODE=$${mode%%=*} BBMUX_PATHS_SDC=$${mode#*=} \
+			BBMUX_PARASITICS=$(SIGNOFF_OUT)/parasitics BBMUX_PATHS_REPORT=$(PATHS_DIR)/$$name.rpt \
+			$(PNR) $(PNR_OPTIONS) scripts/grade_paths.tcl > $(PATHS_DIR)/$$name.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL) ' $(PATHS_DIR)/$$name.log || { echo "FAIL grade_paths: $$name gave no result"; status=1; }; \
+	done; done; exit $$status
+
+# failing setup ends of a stage grouped by register bank: make groups-120 STAGE=cts
+STAGE ?= cts
+groups-120:
+	@mkdir -p $(G120_BUILD)/groups
+	BBMUX_BUILD=$(G120_BUILD) BBMUX_SDC=$(G120_SDC) BBMUX_GROUPS_STAGE=$(STAGE) BBMUX_GROUPS_REPORT=$(G120_BUILD)/groups/$(STAGE).txt \
+		$(PNR) $(PNR_OPTIONS) scripts/path_groups.tcl
+	@cat $(G120_BUILD)/groups/$(STAGE).txt
+
+# the grade's whole sign-off, then its own checks and views
+signoff-120: gds-120
+	@status=0; $(SIGNOFF) run signoff/bbmux120.toml $(SIGNOFF_FLAGS) || status=$$?; $(MAKE) grade-paths-120 || status=1; $(MAKE) checks-120 || status=1; $(MAKE) views-120 || status=1; exit $$status

@@ -254,6 +254,8 @@ check-cases:
 	cp -rs $(abspath $(SIGNOFF_OUT))/timing $(CASES_DIR)/no_hold_report/
 	rm $(CASES_DIR)/no_hold_report/timing/func/fast_1p32V_m40C/hold.rpt
 	$(call run_case,no_hold_report,python3 scripts/pin_windows.py $(CASES_DIR)/no_hold_report,pin_windows: .*has no hold.rpt)
+	$(call run_case,grade_paths_tight_clock,BBMUX_PATHS_CORNER=slow_1p08V_125C BBMUX_PATHS_MODE=func BBMUX_PATHS_SDC=tests/cases/eco_tight_clock.sdc \
+		BBMUX_PARASITICS=$(SIGNOFF_OUT)/parasitics BBMUX_PATHS_REPORT=$(CASES_DIR)/grade_paths.rpt $(LAYOUT_RUN) scripts/grade_paths.tcl,grade_paths: func slow_1p08V_125C sram_read: setup -)
 	@if [ -f $(CASES_DIR)/missed ]; then \
 		echo "check-cases: $$(sort -u $(CASES_DIR)/missed | wc -l) cases not caught: $$(sort -u $(CASES_DIR)/missed | tr '\n' ' ')"; exit 1; \
 	fi

@@ -1,6 +1,8 @@
 # Functional mode
 
-set core_period 9.708
+# The core period is BBMUX's 9.708 ns (103 MHz), unless a speed grade's own constraints set
+# grade_core_period before they read this file (BBMUX-120: constraints/bbmux120_func.sdc).
+set core_period [expr {[info exists grade_core_period] ? $grade_core_period : 9.708}]
 
 # test_mode and scan_en are straps held low in use, so the clock muxes pass in_clk and
 # spi_sclk and the clock gates follow their enables.

@@ -23,10 +23,12 @@ proc corner_libs {corner} {
     return $libs
 }
 
-# Modes and their SDC files from the sign-off configuration
+# Modes and their SDC files from the sign-off configuration's modes (BBMUX_MODES, BBMUX's by default)
+set modes_file [expr {[info exists ::env(BBMUX_MODES)] ? $::env(BBMUX_MODES) : "signoff/bbmux_modes.toml"}]
+
 proc modes {} {
-    global tree_modes
-    set in [open signoff/bbmux_common.toml]
+    global tree_modes modes_file
+    set in [open $modes_file]
     set text [read $in]
     close $in
     set modes {}
@@ -35,7 +37,7 @@ proc modes {} {
     }
     foreach mode $tree_modes {
         if {![dict exists $modes $mode]} {
-            error "signoff/bbmux_common.toml has no mode $mode"
+            error "$modes_file has no mode $mode"
         }
     }
     return $modes

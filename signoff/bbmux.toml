@@ -1,4 +1,4 @@
-include = ["signoff/bbmux.limits.toml", "signoff/bbmux_common.toml"]
+include = ["signoff/bbmux.limits.toml", "signoff/bbmux_common.toml", "signoff/bbmux_modes.toml"]
 design = "design.json"
 
 # Revision A0, as the flow builds it from the RTL

@@ -1,4 +1,4 @@
-include = ["signoff/bbmux.limits.toml", "signoff/bbmux_common.toml"]
+include = ["signoff/bbmux.limits.toml", "signoff/bbmux_common.toml", "signoff/bbmux_modes.toml"]
 name = "bbmux-a1"
 design = "design_a1.json"
 

@@ -38,22 +38,6 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/bbmux_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bbmux_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/bbmux_capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bbmux_bist.sdc"]
-
 # Scan is stitched in the layout flow; in every functional mode scan_en is low
 [[inserted]]
 hold = { scan_en = 0 }
