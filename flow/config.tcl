@@ -37,6 +37,13 @@ set threads [expr {[info exists ::env(BBMUX_THREADS)] ? $::env(BBMUX_THREADS) : 
 # tool settings, since the stock command has none.
 set hold_options [expr {[info exists ::env(BBMUX_HOLD_OPTIONS)] ? $::env(BBMUX_HOLD_OPTIONS) : {}}]
 
+# Speed grade: BBMUX_GRADE=120 selects the settings of BBMUX-120 (120 MHz core clock) where they
+# differ from BBMUX's (103 MHz); doc/spec.rst, "Speed grade BBMUX-120", gives the plan behind them.
+set grade [expr {[info exists ::env(BBMUX_GRADE)] ? $::env(BBMUX_GRADE) : 103}]
+if {$grade != 103 && $grade != 120} {
+    error "BBMUX_GRADE is $grade; the grades are 103 (BBMUX) and 120 (BBMUX-120)"
+}
+
 # Floorplan
 set site CoreSite
 set core_utilization 52.0
@@ -99,6 +106,23 @@ set capture_cells {
 set capture_macro {u_core.u_buffer.g_macro\[%d\].u_sram.u_macro}
 set capture_pins A_DOUT*
 set capture_region_depth 90.0
+# The read clock of the packet SRAMs. BBMUX: each SRAM clock pin is a leaf of the tree. BBMUX-120:
+# the pin hangs on the net that clocks its own capture registers' clock gate, so that the two
+# share the tree down to that net, where on-chip variation counts no longer, and the registers
+# come the gate's delay after the pin (the planned skew of the SRAM read).
+set sram_read_clock [expr {$grade == 120 ? "shared" : "leaf"}]
+set capture_gate {u_core.u_buffer.g_macro\[%d\].u_cap_gate.u_icg}
+# Buffers go in front of the pin while it leads by more than this; legalizing and repair take
+# about 0.05 ns off it, and the 0.6 ns skew limit over every sink bounds it.
+set sram_read_skew 0.4
+# On the routed wires, the lead that the ECO round aims for, and how far below the latest clk
+# sink an SRAM clock pin may arrive (the 0.6 ns limit less room for sign-off's extraction)
+set sram_read_lead 0.3
+set sram_read_window 0.5
+# How far an SRAM clock pin may lead the mean of the clk registers before buffers go in front,
+# and how many may go in front of one pin. BBMUX-120's pins start the clock gate's delay earlier.
+set sram_lead [expr {$grade == 120 ? 0.15 : 0.25}]
+set sram_lead_buffers [expr {$grade == 120 ? 8 : 4}]
 set meta_pin_margin 60.0
 set meta_pin_density 30
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold

@@ -347,9 +347,98 @@ for {set i 0} {$i < 12} {incr i} {
     estimate_parasitics -placement
 }
 
-# The SRAM clock pins may lead the registers by up to 0.3 ns, for the SRAMs' hold. A pin that the
-# tree put further ahead gets buffers in front, with room left for routing.
-set sram_lead 0.25
+# The grade's SRAM read clock (sram_read_clock in config.tcl): each packet SRAM's clock pin moves
+# to the net that clocks its capture registers' gate. A tree buffer left with no load goes.
+if {$sram_read_clock == "shared"} {
+    set shared 0
+    set removed 0
+    for {set index 0} {[set macro [$block findInst [format [string map {\\ {}} $capture_macro] $index]]] != "NULL"} {incr index} {
+        set gate [$block findInst [format [string map {\\ {}} $capture_gate] $index]]
+        if {$gate == "NULL"} {
+            error "cts: no capture clock gate for [$macro getName]"
+        }
+        set gate_net [[$gate findITerm CLK] getNet]
+        set pin [$macro findITerm A_CLK]
+        set old [$pin getNet]
+        if {$old == $gate_net} {
+            continue
+        }
+        $pin disconnect
+        $pin connect $gate_net
+        incr shared
+        if {[llength [loads_of $old]] == 0} {
+            foreach iterm [$old getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set leaf [$iterm getInst]
+                    $iterm disconnect
+                    [$leaf findITerm A] disconnect
+                    odb::dbInst_destroy $leaf
+                    incr removed
+                }
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+    if {$shared != 8} {
+        error "cts: $shared packet SRAM clock pins moved to their capture gate's net, not 8"
+    }
+    puts "cts: $shared SRAM clock pins on their capture gate's clock net, $removed tree buffers left without load removed"
+
+    # A point 3 um outside the macro edge nearest to the pin, so that legalizing a buffer there
+    # moves it little and the lead measured below holds
+    proc outside_pin {iterm} {
+        lassign [pin_at $iterm] x y
+        set box [[$iterm getInst] getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set edges [list \
+            [list [expr {$y - [$box yMin] / double($dbu)}] $x [expr {[$box yMin] / double($dbu) - 3.0}]] \
+            [list [expr {[$box yMax] / double($dbu) - $y}] $x [expr {[$box yMax] / double($dbu) + 3.0}]] \
+            [list [expr {$x - [$box xMin] / double($dbu)}] [expr {[$box xMin] / double($dbu) - 3.0}] $y] \
+            [list [expr {[$box xMax] / double($dbu) - $x}] [expr {[$box xMax] / double($dbu) + 3.0}] $y]]
+        return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+    }
+
+    # The pin now leads its capture registers by the gate and its leaves. Buffers in front of it
+    # bring that lead down to the planned skew, sram_read_skew, so that the window of 0.6 ns over
+    # every sink keeps room for routing.
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set read_buffers 0
+    for {set index 0} {[set macro [$block findInst [format [string map {\\ {}} $capture_macro] $index]]] != "NULL"} {incr index} {
+        set pin_name "[$macro getName]/A_CLK"
+        set registers [get_pins -of_objects [get_cells [format "[string map {\\ {}} [lindex $capture_cells 0]]" $index]] -filter "name == CLK"]
+        for {set i 0} {$i < $sram_lead_buffers} {incr i} {
+            set capture_first 1e9
+            foreach register $registers {
+                set capture_first [expr {min($capture_first, [get_property $register arrival_max_rise])}]
+            }
+            set lead [expr {$capture_first - [get_property [get_pins $pin_name] arrival_max_rise]}]
+            if {$lead <= $sram_read_skew} {
+                break
+            }
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin_name -location [outside_pin [$macro findITerm A_CLK]] \
+                -buffer_name clk_sram -net_name clk_sram
+            estimate_parasitics -placement
+            incr read_buffers
+        }
+        puts [format "cts: %s leads its capture registers by %.3f ns" $pin_name $lead]
+    }
+    puts "cts: $read_buffers buffers in front of packet SRAM clock pins for the planned read skew"
+    detailed_placement
+    estimate_parasitics -placement
+    for {set index 0} {[set macro [$block findInst [format [string map {\\ {}} $capture_macro] $index]]] != "NULL"} {incr index} {
+        set capture_first 1e9
+        foreach register [get_pins -of_objects [get_cells [format "[string map {\\ {}} [lindex $capture_cells 0]]" $index]] -filter "name == CLK"] {
+            set capture_first [expr {min($capture_first, [get_property $register arrival_max_rise])}]
+        }
+        puts [format "cts: %s leads its capture registers by %.3f ns after legalizing" [$macro getName] \
+            [expr {$capture_first - [get_property [get_pins "[$macro getName]/A_CLK"] arrival_max_rise]}]]
+    }
+}
+
+# An SRAM clock pin may lead the mean of the registers by up to sram_lead (config.tcl), for the
+# SRAMs' hold. A pin that the tree put further ahead gets buffers in front, with room left for
+# routing.
 set clk_pins [all_registers -clock [get_clocks clk] -clock_pins]
 set sum 0.0
 foreach pin $clk_pins {
@@ -362,7 +451,7 @@ foreach pin $clk_pins {
     if {![string match *u_sram.u_macro/*CLK $name]} {
         continue
     }
-    for {set i 0} {$i < 4 && [get_property [get_pins $name] arrival_max_rise] < $clk_mean - $sram_lead} {incr i} {
+    for {set i 0} {$i < $sram_lead_buffers && [get_property [get_pins $name] arrival_max_rise] < $clk_mean - $sram_lead} {incr i} {
         lassign [split $name /] inst_name pin_name
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $name -location [pin_at $iterm] \

@@ -49,6 +49,90 @@ global_route -start_incremental
 set pins_before [net_pins]
 set places_before [cell_places]
 
+# The grade's SRAM read clock on routed wires
+# The lead of each packet SRAM's clock pin over its capture registers comes out smaller on the
+# routed wires than the tree stage estimated. Buffers in front of the pin go, nearest the pin
+# first, until the lead reaches sram_read_lead, as long as the pin stays inside the window of
+# sram_read_window below the latest clk sink.
+if {$sram_read_clock == "shared"} {
+    set_mode func
+    proc late {pin} {
+        return [get_property [get_pins $pin] arrival_max_rise]
+    }
+    set latest -1e9
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    set floor [expr {$latest - $sram_read_window}]
+    set chain_removed {}
+    for {set index 0} {[set macro [$block findInst [format [string map {\\ {}} $capture_macro] $index]]] != "NULL"} {incr index} {
+        set capture_first 1e9
+        foreach register [get_pins -of_objects [get_cells [format "[string map {\\ {}} [lindex $capture_cells 0]]" $index]] -filter "name == CLK"] {
+            set capture_first [expr {min($capture_first, [get_property $register arrival_max_rise])}]
+        }
+        set arrival [late "[$macro getName]/A_CLK"]
+        set iterm [$macro findITerm A_CLK]
+        set taken 0
+        while {$capture_first - $arrival < $sram_read_lead} {
+            set driver NULL
+            foreach pin [[$iterm getNet] getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [$pin getInst]
+                }
+            }
+            if {$driver == "NULL" || ![string match clk_sram* [$driver getName]]} {
+                break
+            }
+            set before [late "[$driver getName]/A"]
+            if {$before < $floor} {
+                break
+            }
+            lappend chain_removed [$driver getName]
+            set arrival $before
+            set iterm [$driver findITerm A]
+            incr taken
+        }
+        puts [format "eco: %s leads its capture registers by %.3f ns with %d buffers fewer" [$macro getName] \
+            [expr {$capture_first - $arrival}] $taken]
+    }
+    puts [format "eco: latest clk sink %.3f ns, SRAM clock pins kept above %.3f ns" $latest $floor]
+    if {[llength $chain_removed] > 0} {
+        remove_buffers {*}$chain_removed
+    }
+
+    # Where the window stops that, the capture registers come later instead: buffers behind
+    # their clock gate delay all of them, about capture_delay_step each, as many as the lead
+    # needs and as keep the registers below the latest clk sink.
+    set capture_delay_cell sg13g2_buf_4
+    set capture_delay_step 0.1
+    set capture_delay_margin 0.03
+    set delayed 0
+    for {set index 0} {[set macro [$block findInst [format [string map {\\ {}} $capture_macro] $index]]] != "NULL"} {incr index} {
+        set capture_first 1e9
+        set capture_last -1e9
+        foreach register [get_pins -of_objects [get_cells [format "[string map {\\ {}} [lindex $capture_cells 0]]" $index]] -filter "name == CLK"] {
+            set capture_first [expr {min($capture_first, [get_property $register arrival_max_rise])}]
+            set capture_last [expr {max($capture_last, [get_property $register arrival_max_rise])}]
+        }
+        set lead [expr {$capture_first - [late "[$macro getName]/A_CLK"]}]
+        set wanted [expr {int(ceil(($sram_read_lead - $lead) / $capture_delay_step))}]
+        set room [expr {int(floor(($latest - $capture_delay_margin - $capture_last) / $capture_delay_step))}]
+        set count [expr {max(0, min($wanted, $room))}]
+        set gate [$block findInst [format [string map {\\ {}} $capture_gate] $index]]
+        set box [$gate getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set at [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $capture_delay_cell -net [[[$gate findITerm GCLK] getNet] getName] \
+                -location $at -buffer_name clk_capture -net_name clk_capture
+            incr delayed
+        }
+        puts [format "eco: %s leads by %.3f ns, its capture registers end %.3f ns below the latest sink: %d buffers behind the gate" \
+            [$macro getName] $lead [expr {$latest - $capture_last}] $count]
+    }
+    puts "eco: $delayed buffers behind capture clock gates"
+}
+
 # Repair on the extracted wires
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0.0
