@@ -134,6 +134,12 @@ if {$sram_read_clock == "shared"} {
 }
 
 # Repair on the extracted wires
+# BBMUX-120: weak drivers on long wires, with edges of 1.5 to 1.8 ns, read up to 0.45 ns slower
+# on sign-off's parasitics than on our extraction (bist_fail_q[1] in the grade's first sign-off),
+# so the grade's round sharpens every signal edge to 1.2 ns first.
+if {$grade == 120} {
+    set_max_transition 1.2 [current_design]
+}
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
