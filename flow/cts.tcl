@@ -366,17 +366,21 @@ if {$sram_read_clock == "shared"} {
         $pin disconnect
         $pin connect $gate_net
         incr shared
-        if {[llength [loads_of $old]] == 0} {
+        # A buffer left without load goes, and so does the one before it when that was its only load
+        while {$old != "NULL" && [llength [loads_of $old]] == 0} {
+            set above NULL
             foreach iterm [$old getITerms] {
                 if {[$iterm isOutputSignal]} {
                     set leaf [$iterm getInst]
                     $iterm disconnect
+                    set above [[$leaf findITerm A] getNet]
                     [$leaf findITerm A] disconnect
                     odb::dbInst_destroy $leaf
                     incr removed
                 }
             }
             odb::dbNet_destroy $old
+            set old $above
         }
     }
     if {$shared != 8} {

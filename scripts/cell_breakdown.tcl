@@ -32,7 +32,7 @@ set categories {
     {"slew, load and fanout repair" 1 name   {load_slew* fanout* max_cap*} {*}}
     {"rebuilt logic"               1 name    {remap*}               {*}}
     {"hold buffers"                1 name    {hold* out_hold* eco_hold* scan_en_delay*} {*}}
-    {"clock tree"                  1 name    {clkbuf_* clk_trunk* clk_out_port* clk_out_forward clk_in_capture* clk_in_tree* clk_sram*} {*}}
+    {"clock tree"                  1 name    {clkbuf_* clk_trunk* clk_out_port* clk_out_forward clk_in_capture* clk_in_tree* clk_sram* clk_capture*} {*}}
     {"scan lockup latches"         1 name    {scan_lockup_*}        {sg13g2_dllrq_*}}
     {"spare cells"                 1 name    {spare_*}              {*}}
     {"tie cells"                   1 name    {*_[0-9]* scan_lockup_*_tie} {sg13g2_tiehi sg13g2_tielo}}
