@@ -214,7 +214,7 @@ check-cases:
 	tclsh tests/cases/broken_scan_chain.tcl $(FINAL).v $(CASES_DIR)/broken_scan_chain.v
 	$(call run_case,broken_scan_chain,BBMUX_SIM="$(SCAN_SIM)" scripts/scan_shift.sh $(CASES_DIR)/broken_scan_chain.v,chain)
 	BBMUX_CASE_IN=$(FINAL).odb BBMUX_CASE_OUT=$(CASES_DIR)/late_sram_clock.odb $(PNR) $(PNR_OPTIONS) tests/cases/late_sram_clock.tcl > $(CASES_DIR)/late_sram_clock.make.log 2>&1
-	$(call run_case,late_sram_clock,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/late_sram_clock.odb $(LAYOUT_RUN) scripts/clock_tree.tcl,(insertion|skew))
+	$(call run_case,late_sram_clock,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/late_sram_clock.odb BBMUX_PARASITICS=$(SIGNOFF_OUT)/parasitics $(LAYOUT_RUN) scripts/clock_tree.tcl,(insertion|skew))
 	BBMUX_CASE_IN=$(FINAL).odb BBMUX_CASE_OUT=$(CASES_DIR)/missing_macro.odb $(PNR) $(PNR_OPTIONS) tests/cases/missing_macro.tcl > $(CASES_DIR)/missing_macro.make.log 2>&1
 	$(call run_case,missing_macro,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/missing_macro.odb $(LAYOUT_RUN) scripts/utilization.tcl,utilization)
 	BBMUX_CASE_IN=$(FINAL).odb BBMUX_CASE_OUT=$(CASES_DIR)/stray_cell.odb $(PNR) $(PNR_OPTIONS) tests/cases/stray_cell.tcl > $(CASES_DIR)/stray_cell.make.log 2>&1
