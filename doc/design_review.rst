@@ -7,10 +7,13 @@ could be shown with a failing case is listed below with its severity, the fix
 now in the BBMUX specification, and the test or run that covers it. Cases R1 to
 R14 come from the review of the plan, S1 to S4 from the review of the later
 changes to the scheduler, the test modes and BIST, and T1 to T5 from the review
-of the capture timing mode, which read only the specification and the change, and E1 to E20
+of the capture timing mode, which read only the specification and the change, E1 to E20
 from the review of revision A1's metal-only patch, which read only the change request, the
-specification and the patch script (``flow/eco_a1.tcl`` with ``scripts/eco_decode.py``). Tests
-are runs of the testbench ``bbmux_tb`` selected with ``+test=NAME``.
+specification and the patch script (``flow/eco_a1.tcl`` with ``scripts/eco_decode.py``), G1 to
+G5 from the review of the speed grade's first plan at 125 MHz against its budgets, and H1 to H6
+from the review of the 120 MHz plan, which read the requirements, the specification, the
+grade's changes and its first layout. Tests are runs of the testbench ``bbmux_tb`` selected
+with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +395,112 @@ are runs of the testbench ``bbmux_tb`` selected with ``+test=NAME``.
      - none
      - Held.
      - ``resets`` run of both revisions
+   * - G1
+     - The SRAM read left no margin at 8.0 ns. Clock to ``A_DOUT`` is 7.27 to
+       7.58 ns at the slow corner, 7.63 to 7.96 ns with the 5% derate, against
+       7.7 ns after uncertainty, and a clearing gate stood in front of the
+       capture register. The path was about -0.25 to -0.4 ns at 8.0 ns and
+       about 0 ns at 8.333 ns with no planned skew.
+     - serious
+     - 120 MHz. The clearing moves behind the capture register (``cap_word``),
+       the registers stay in their region at the pins, the SRAM clock pin hangs
+       on its capture gate's net, and the capture registers come 0.3 ns or more
+       after it (specification, "Speed grade BBMUX-120", "SRAM read").
+     - sign-off ``slack`` in func and bist at every corner, ``make
+       grade-paths-120`` (``sram_read`` per macro), R17
+   * - G2
+     - A two-cycle read would not hold in BIST, whose last March element reads
+       a row's macros on every cycle through the same capture registers, and
+       sign-off's timing cannot see that.
+     - serious
+     - The read stays single-cycle in every mode, and ``bist`` is timed at
+       8.333 ns with no exception on it.
+     - ``+test=bist``, BIST on the final netlist (``make checks-120``), sign-off
+       ``slack`` in bist, R17
+   * - G3
+     - The macro's control pins have positive setup (``A_WEN`` and ``A_MEN``
+       +0.3 to +0.85 ns, ``A_REN`` up to +0.46 ns), and an early SRAM clock
+       takes its lead off these paths.
+     - moderate
+     - The control registers sit beside the macro. The input paths are
+       reported by pin kind with the planned skew.
+     - ``make grade-paths-120`` (``sram_inputs``) at every corner, R17
+   * - G4
+     - The ISCR tick is four core cycles, so at 120 MHz it is 33.33 ns and the
+       ``DELAY`` conversion, the 2^21-tick window (69.9 ms) and the wrap
+       (139.8 ms) change.
+     - moderate
+     - The specification's grade section and the integration notes give the
+       tick, the conversion with an example, the largest delay and the frame
+       time, and say that software learns the grade from the board.
+     - ``+test=iscr_wrap`` (its wrap and release checks), documents
+   * - G5
+     - At a 16.666 ns ``out_clk`` the output words keep about 1.5 ns of setup,
+       and ``out_req`` falls to about -1.4 ns with capture mode's hold delay
+       on its functional path.
+     - serious
+     - The words stay matched to ``out_clk`` as in BBMUX, with the hold bound
+       at the fast corner and the setup bound at the slow one. Capture takes
+       ``out_req`` through ``req_test_q``, so its hold delay leaves the
+       functional path.
+     - ``make grade-paths-120`` (``output_port``, ``out_req``) in func and bist
+       at every corner, sign-off ``slack``, R17
+   * - H1
+     - On the first grade layout the capture registers were not the latest
+       sinks and the SRAM pins were already 0.49 ns below the latest, so no
+       buffer in front of a pin could go without breaking the 0.6 ns skew
+       limit, and the read lead stayed at 0.09 to 0.23 ns (-0.004 ns of read
+       slack).
+     - serious
+     - The ECO round puts buffers behind each capture clock gate instead, up
+       to the latest other sink, so that the registers become the latest
+       sinks and the read and the tree share the 0.6 ns.
+     - ``eco.log`` lead lines, own check ``clock_tree`` (skew), ``make
+       grade-paths-120``, R17
+   * - H2
+     - The tree stage's bound on how far an SRAM pin may lead the mean of the
+       registers (0.15 ns in the grade) also adds buffers on the packet SRAM
+       pins, which the plan meant for the metadata pins alone.
+     - moderate
+     - Held, and the specification now says so: the bound keeps every SRAM pin
+       from setting the skew, and the ECO round sets the read's lead
+       afterwards.
+     - ``cts.log`` and ``eco.log`` lead lines, R17
+   * - H3
+     - The lead is measured on late arrivals at both ends, while setup takes
+       the capture clock early. With about 0.8 ns of each side's clock its
+       own, the read's slack is about 0.12 ns below its lead.
+     - moderate
+     - The specification states the difference, and the read's setup slack is
+       reported per macro on sign-off's parasitics.
+     - ``make grade-paths-120`` (``sram_read``), R17
+   * - H4
+     - ``sched_turn`` and ``iscr_wrap`` fail at 8.333 ns on their own traffic
+       preconditions, which are timed in nanoseconds, and sign-off also runs
+       them in gate simulation and for mutants.
+     - moderate
+     - Listed as open in ``tb/pending`` for the bench and every check that
+       repeats those runs. The locked bench cannot be changed here.
+     - sign-off ``bench``, ``gatesim``, ``mutants``, R17
+   * - H5
+     - The grade's section cited the review by file name, and the review table
+       held no grade cases.
+     - minor
+     - Cited by title and section, and G1 to G5 and H1 to H6 added here.
+     - this table
+   * - H6
+     - The study figures and the claim that the grade changes no cycle had no
+       run record.
+     - minor
+     - The study's tables and the comparison of the twelve runs on A1's RTL
+       and the grade's at 8.333 ns are in the record of R17.
+     - R17's record
 
 The testbench runs, own checks and sign-off checks named in the last column
 were last run in R15 (revision A0) and R16 (revision A1), the sign-off runs of
-release 1.3 at commit ae60a24, and passed there; the records and stage logs
-named there belong to the runs they name. Sign-off as a whole stayed open in
-both on one row that no case above covers, spi_miso's board load beyond the
-pad's delay tables.
+release 1.3 at commit ae60a24, in R17 (BBMUX-120) at e97750d and in R19 (A0's
+layout and A1 again) at e97750d, and passed there, but for the grade's two
+testbench runs of case H4, which stay open. The records and stage logs named
+there belong to the runs they name. Sign-off as a whole stayed open in every
+one of them on spi_miso's board load beyond the pad's delay tables, which no
+case above covers, and in R17 also on the rows of H4.

@@ -632,12 +632,66 @@ patterns, and the captures of ``spi_rsp_rdata[1:0]`` after a read of address
 A1's final netlist, which also tests the five spare gates that now carry
 logic.
 
+Speed grade BBMUX-120
+---------------------
+
+BBMUX-120 is pin-compatible with BBMUX and runs at a 120 MHz core clock. The
+board feeds ``clk`` at 120 MHz (8.333 ns) and the modulator receives
+``out_clk`` at 60 MHz. Supplies, pads, bond pads, pinout, the register map,
+the reset values of revision A1 and every budget at the pins in nanoseconds
+are those of BBMUX, so a board built for BBMUX takes the grade with a faster
+clock oscillator. The specification's section "Speed grade BBMUX-120" gives
+the plan, and the results are in the README and run R17.
+
+The ISCR advances every four core cycles, so its tick is 33.333 ns (30 MHz) in
+the grade and 38.835 ns in BBMUX. Software must convert receiver delays with
+the tick of the grade it runs on. Both grades read 0xBB3D0002 from ``ID``, so
+the grade is known from the board (its clock oscillator), not from the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - BBMUX
+     - BBMUX-120
+   * - ``DELAY`` in ticks
+     - delay / 38.835 ns
+     - delay / 33.333 ns
+   * - Largest receiver delay (``DELAY`` plus the longest wait below 2^21 ticks)
+     - 81.4 ms
+     - 69.9 ms
+   * - Frame time at back-to-back requests (3,637 ``out_clk`` cycles)
+     - 70.6 us
+     - 60.6 us
+   * - Output rate
+     - 824 Mbit/s
+     - 960 Mbit/s
+   * - BIST run, 20,480 cycles
+     - 199 us
+     - 171 us
+
+For example, the 2 Mbps stream 1 with a 30 ms receiver delay and a bound of 40
+packets of "Bring-up" gets ``DELAY`` = 30 ms / 33.333 ns = 900,000 ticks in the
+grade, so ``STREAM_CFG[1]`` is written with 0x0A0DBBA0 (0x0A0BC994 in BBMUX).
+A configuration written for BBMUX gives the grade delays 14% shorter than
+intended.
+
+Test patterns must know one change against A1. In scan capture ``out_req``
+reaches ``req_pending`` through the register ``u_out_port.req_test_q``, which
+loads the pin while ``test_mode`` is high, so a request on the pin shows in
+``req_pending`` one capture later than in A1. ``req_test_q`` is a scan flop like
+any other, so the chains are one flop longer than A1's. The capture
+registers of the packet SRAMs (``cap_q``) now load only on reads and keep their
+word afterwards, where A1's clear themselves, so patterns that capture them
+after a read expect the word and not zero. Patterns must be generated from the
+grade's own final netlist.
+
 Listed misses
 -------------
 
-These items are open at release 1.3 (revision A1, and A0 where it is built).
-None changes the pinout, and the register map differs between the revisions
-only as "Revision A1" says.
+These items are open at release 2.0 (revisions A0 and A1 of BBMUX, and the
+speed grade BBMUX-120). None changes the pinout, and the register map differs
+between the revisions only as "Revision A1" says.
 
 .. list-table::
    :header-rows: 1
@@ -674,8 +728,23 @@ only as "Revision A1" says.
      - a later metal-only change near the SPI registers takes them from the
        next groups, or uses the NANDs
    * - repeated blocks in the RTL
-     - register decoders and lane logic listed by the duplicates tool
+     - register decoders and lane logic listed by the duplicates tool, and the
+       grade's capture stage beside BBMUX's in ``bbmux_buffer.sv``
      - none, left as they are under the RTL freeze
+   * - two testbench runs at the grade's clock
+     - ``sched_turn`` and ``iscr_wrap`` fail at 8.333 ns on their own traffic
+       preconditions, which are timed in nanoseconds (the same cycles on A1's
+       RTL); sign-off's ``bench``, ``gatesim``, ``mutants`` and ``coverage``
+       stay open on them for BBMUX-120
+     - none for the chip; the grade's mutant and coverage figures are taken
+       from its RTL at 9.708 ns instead (run R17)
+   * - mutant 92 of the grade's draw
+     - ``test_mode`` stuck at 1 in ``req_test_q``'s input survives, because
+       ``req_test_q`` is read only in test mode, where ``test_mode`` is 1
+       anyway; reasoned to change nothing at the ports in use, and only the
+       flop's content as a scan chain would shift it out straight after use,
+       not proved
+     - none
 
 Hand-off views
 --------------

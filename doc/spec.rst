@@ -973,3 +973,211 @@ the ``spi_sclk`` pad and tree delay. The 16 mA pad alone takes about 4.3 ns
 into 10 pF (an estimate from the pad model), so ``spi_miso`` is launched on the
 rising edge, a full period before the master samples it, and has 30 ns for the
 clock path, the register and the pad against the 20 ns output delay.
+
+Speed grade BBMUX-120
+---------------------
+
+BBMUX-120 is the same chip at a 120 MHz core clock (8.333 ns), with ``out_clk``
+at 60 MHz (16.666 ns), so the output port carries 960 Mbit/s and back-to-back
+frames leave every 60.6 us instead of 70.6 us. It implements revision A1's
+function (``ID`` reads 0xBB3D0002, ``CTRL`` resets to 0x1) on BBMUX's die, pad
+ring, pinout and floorplan, as a full-mask layout of its own. Every board budget
+in nanoseconds is BBMUX's: the input port, the output port and ``out_req``
+against ``out_clk``, SPI, the 10 pF loads, and scan shift and capture at
+25 MHz. The grade was first planned at 125 MHz and set to 120 MHz by the
+review of that plan against its budgets (the BBMUX design review, cases G1 to
+G5, with the later review of this plan, cases H1 to H6).
+
+The grade is built from the same tree with the define ``BBMUX_GRADE=120`` beside
+``BBMUX_REVISION=1``, the constraints ``constraints/bbmux120_func.sdc`` and
+``constraints/bbmux120_bist.sdc``, and ``BBMUX_GRADE=120`` for the layout
+settings (``make gds-120``, ``make signoff-120``). Without the define the RTL
+and its netlist are A0's or A1's exactly. Every cycle seen at the ports and
+registers is the same as in A1: the first header byte within 12 core cycles of
+a frame request, the release engine's visits, the ISCR tick of four core
+cycles and the SPI timing in core cycles.
+
+Study at 8.333 ns
+~~~~~~~~~~~~~~~~~
+
+Two timings of revision A1 at 8.333 ns, both at the slow corner in ``func``,
+found what binds (``scripts/path_groups.tcl``, failing ends grouped by register
+bank). R15's routed layout, built for 9.708 ns and timed at 8.333 ns with our
+own extraction, fails at 545 ends in 11 groups. A1's RTL synthesized for
+8.333 ns and taken through placement and the clock tree, where repair works
+to the grade's period, fails only at the 512 capture registers of the packet
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - R15 layout at 8.333 ns
+     - A1 synthesized for 8.333 ns, after the clock tree
+     - Cause
+   * - ``out_req`` to ``req_pending``
+     - 1 end, -1.821 ns
+     - passes
+     - four hold delay cells that scan capture needs sit on the functional path
+   * - packet SRAM read to ``cap_q``
+     - 512 ends, -0.464 ns
+     - 512 ends, -0.379 ns
+     - clock to ``A_DOUT`` (7.69 ns with the 5% derate), the clearing gate in front of the register, and no planned skew
+   * - scheduler ``snap_due`` (due time, 22-bit add)
+     - 16 ends, -0.485 ns
+     - passes
+     - sized for 9.708 ns; the adder is rebuilt by synthesis and repair
+   * - metadata SRAM read (``frd_iscr``, ``frd_dnp``, ``bist_fail``)
+     - 10 ends, -0.376 ns
+     - passes
+     - sized for 9.708 ns
+   * - lanes, pick, adapter, metadata (5 groups)
+     - 7 ends, -0.123 ns at worst
+     - pass
+     - sized for 9.708 ns
+
+So the scheduler's eight-way pick and the lanes need no new pipeline stage.
+Synthesis aims 1.3 ns inside the period as for BBMUX, and repair after
+placement, after the tree and after global routing closes these groups at
+8.333 ns.
+
+SRAM read
+~~~~~~~~~
+
+Clock to ``A_DOUT`` of the 1024x64 macro is 7.27 to 7.58 ns at the slow corner
+(the kit's scaled model, an estimate), 7.63 to 7.96 ns with the 5% derate,
+against 8.03 ns after the 0.3 ns uncertainty. The capture register's setup
+(about 0.32 ns for ``sg13g2_sdfrbpq_1``) leaves nothing without planned skew.
+The grade therefore changes three things.
+
+- The capture register ``cap_q`` loads ``A_DOUT`` directly, behind its clock
+  gate, which now opens on reads only. The clearing moves one stage on:
+  ``cap_word`` is ``cap_q`` while ``cap_valid_q`` is high and zero otherwise,
+  where the pair stage has a whole cycle. ``cap_word`` holds the same value in
+  every cycle as BBMUX's clearing register, so the OR chain and the BIST
+  compare see no change.
+- The capture registers sit in a region within 90 um of their macro's read
+  pins, as in BBMUX.
+- The SRAM's clock pin hangs on the net that clocks its capture registers'
+  clock gate. The pin and the registers share the tree down to that net, so
+  on-chip variation counts only below it, and the registers come the gate's
+  delay and the gated tree's levels after the pin. That lead is the planned
+  skew of the read.
+
+The lead is set in two steps, both measured on late arrivals at the pin and
+at the first capture register. The clock tree stage puts buffers in front of
+the pin until the lead is at most 0.4 ns on estimated wires. As in BBMUX, any
+SRAM pin that then leads the mean of the ``clk`` registers by more than a
+bound (0.15 ns in the grade, 0.25 ns in BBMUX) gets buffers too, which keeps
+the SRAM pins from setting the skew. On routed wires the lead comes out 0.1 to
+0.2 ns smaller than estimated (0.07 to 0.23 ns in run R17), and the SRAM pins
+are by then the earliest sinks, about 0.49 ns below the latest. The
+ECO round therefore delays the capture registers instead: one or two buffers
+(about 0.1 ns each) go behind each capture clock gate, as many as bring the
+lead to 0.3 ns and keep the registers below the latest ``clk`` sink. It would
+first take buffers away in front of a pin, nearest the pin first, where the
+pin stays within 0.5 ns of the latest sink, which on this layout none does.
+Setup takes the capture clock early and the SRAM clock late, and about 0.8 ns
+of each side's clock is its own, so the read's slack is about 0.12 ns less
+than its lead here. In R17 the leads are 0.23 to 0.47 ns on sign-off's
+parasitics and the read keeps +0.123 to +0.281 ns of setup (macro 2 is the
+lowest, with room for one buffer only), reported per macro by
+``scripts/grade_paths.tcl``.
+
+The read stays single-cycle in every mode. BIST's last March element reads the
+macros of a row on every cycle through the same capture registers, and
+``bist`` is timed at the grade's 8.333 ns like ``func``, with no multicycle
+exception on the read.
+
+An early SRAM clock takes its lead off the macro's input paths. ``A_WEN`` and
+``A_MEN`` need about +0.3 to +0.85 ns of setup and ``A_REN`` up to +0.46 ns at
+the slow corner, while ``A_ADDR``, ``A_DIN`` and ``A_BM`` need less than
+nothing. The control registers sit beside the macro and keep several
+nanoseconds of setup, and the early clock helps the macros' input hold, which
+is about 1 ns at the slow corner. ``scripts/grade_paths.tcl`` reports the read
+and the macro inputs by pin kind, each mode and corner, on sign-off's
+parasitics.
+
+The metadata SRAMs (256x32) keep their leaf clock. Their pins may lead the
+mean of the ``clk`` registers by up to 0.15 ns in the grade (0.25 ns in BBMUX),
+so that they do not set the skew.
+
+Clock plan
+~~~~~~~~~~
+
+Insertion delay stays within 3.5 ns from the pad and skew within 0.6 ns over
+every sink, measured as in BBMUX on sign-off's parasitics with the 5% derates.
+The planned skew of the SRAM read counts in that figure. The packet SRAM clock
+pins are the earliest sinks and, after the ECO round, their capture registers
+the latest, so the read's lead and the rest of the tree share the 0.6 ns. The
+ECO round keeps the registers below the latest other sink and each SRAM pin
+within 0.5 ns of it, leaving about 0.1 ns for the difference between our
+extraction and sign-off's. In R17 the tree measured 3.021 ns of insertion and
+0.504 ns of skew at the slow corner, from macro 0's SRAM pin to a capture
+register of macro 6.
+
+Output port and ``out_req``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a 16.666 ns ``out_clk`` and the 8.5 ns output delay, each word must
+change between 1.0 ns after ``out_clk`` at the pins at the fast corner (hold)
+and 7.87 ns after it at the slow corner (setup, after the 0.3 ns
+uncertainty). The 19 output paths are matched as in BBMUX: the toggle register
+and the output registers share one parent buffer beside the east pads, and
+delay cells in front of each data pad set the hold side. In R17 the words keep
++1.133 ns of setup at the slow corner and +0.139 ns of hold at the fast one.
+
+``out_req`` arrives up to 8.0 ns after ``out_clk`` at the pin, and ``out_clk``
+itself leaves about 5 ns after its core edge, so the request has about 1.4 ns
+before the capture edge two core cycles on (+1.368 ns in R17). In BBMUX scan capture also times
+this path against ``clk`` with no hold margin, and its hold delay cells
+(about 2.7 ns) sat on the functional path. In the grade capture takes
+``out_req`` through a register of its own, ``req_test_q``, which loads the pin
+only while ``test_mode`` is high, and ``req_pending`` reads that register in
+test mode and the pin otherwise. The hold delay then sits on
+``req_test_q``'s input alone. In test mode a request reaches ``req_pending``
+one cycle later, which only scan patterns see.
+
+ISCR tick and software
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ISCR advances once every four core cycles in both grades, so its tick
+follows the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - BBMUX (103 MHz)
+     - BBMUX-120 (120 MHz)
+   * - ISCR tick
+     - 38.835 ns (25.75 MHz)
+     - 33.333 ns (30 MHz)
+   * - ISCR wrap, 2^22 ticks
+     - 162.9 ms
+     - 139.8 ms
+   * - Signed comparison window, 2^21 ticks
+     - 81.4 ms
+     - 69.9 ms
+   * - Frame time ``F``, 1,819 ticks
+     - 70.6 us
+     - 60.6 us
+   * - ``DELAY`` for a 30 ms receiver delay
+     - 772,500 ticks
+     - 900,000 ticks
+
+``DELAY`` plus the longest wait in the chip must stay below 2^21 ticks in
+both grades, which is 69.9 ms of receiver delay at 120 MHz. Both grades read
+the same ``ID``, so software learns the grade from the board and converts
+``DELAY`` with that board's tick.
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps BBMUX's floorplan: outline, pad ring, macro places, the
+capture regions along each packet macro's read pins and the metadata and port
+regions. The study shows no path that the floorplan sets at 8.333 ns apart
+from the SRAM read, which the capture regions and the clock plan serve, and the
+lanes' fan-in to the pick closes where the scheduler sits today, in the west
+half of the logic band beside the metadata macros. The east fifth of the band
+stays without logic, as in BBMUX.

@@ -208,3 +208,58 @@ each run that decided something is linked in the last column.
      - 0 DRC, 0 router, 0 after the patch
      - 704,100 standard cells (36,108), 0 added
      - :doc:`r16_a1`
+   * - G0
+     - d9dc79e, with the grade's constraints
+     - BBMUX-120 study: A1's RTL synthesized for 8.333 ns, placement and
+       clock tree with BBMUX's flow
+     - -0.379 (estimated wires, 512 SRAM capture ends)
+     - -144.58
+     - not recorded
+     - not run
+     - not run
+     - 518,395 at synthesis
+     - :doc:`r17_bbmux120`
+   * - T1
+     - 190e9fb (working tree)
+     - BBMUX-120 trial: the flow to the merged GDS and the whole sign-off
+       run, own checks, views
+     - -0.209 (sign-off, ``bist_fail_q[1]``)
+     - -0.21
+     - +0.064 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 698,355 standard cells (35,775)
+     - :doc:`r17_bbmux120`
+   * - R17
+     - e97750d (release 2.0, BBMUX-120)
+     - clean clone, the flow to the merged GDS, whole sign-off run with
+       ``--record``, path report, own checks, views, bad-input cases
+     - +0.148 (sign-off)
+     - 0.00
+     - +0.060 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 698,780 standard cells (35,810)
+     - :doc:`r17_bbmux120`
+   * - R18
+     - 194370e (revisions A0 and A1)
+     - clean clone, A0 to its merged GDS (R15's netlist and DEF byte for
+       byte), ``make eco-a1`` and A1's whole sign-off run, own checks;
+       stopped there
+     - +0.898 (sign-off)
+     - 0.00
+     - +0.079 (sign-off)
+     - 0
+     - 0 DRC, 0 router
+     - 704,100 standard cells (36,108), 0 added
+     - :doc:`r18_r19_bbmux`
+   * - R19
+     - e97750d (revisions A0 and A1)
+     - clean clone, as R18, with ``make signoff-a1`` to its end
+     - TBD-R19
+     - TBD-R19
+     - TBD-R19
+     - 0
+     - TBD-R19
+     - TBD-R19
+     - :doc:`r18_r19_bbmux`

@@ -29,3 +29,18 @@ bbmux-a1,setup_slack_ns,0.897877
 bbmux-a1,synth_cells,26339
 bbmux-a1,timed_endpoints,82488
 bbmux-a1,wire_length_um,3.82338e+06
+bbmux120,bench_frame_interval_cycles,3637
+bbmux120,cell_area_um2,698780
+bbmux120,core_area_um2,5.59271e+06
+bbmux120,die_area_um2,1.08766e+07
+bbmux120,excepted_endpoints,15616
+bbmux120,exceptions,25
+bbmux120,hold_slack_ns,0.059876
+bbmux120,max_delays_ns,126.666
+bbmux120,multicycles,3
+bbmux120,period_ns,8.333
+bbmux120,power_mw,34.2638
+bbmux120,setup_slack_ns,0.148214
+bbmux120,synth_cells,26089
+bbmux120,timed_endpoints,82498
+bbmux120,wire_length_um,3.88626e+06
