@@ -30,7 +30,7 @@ the pad's function.
      - input
      - ``sg13g2_IOPadIn``
      -
-     - 103 MHz (9.708 ns), 25 MHz in scan shift and capture
+     - 103 MHz (9.708 ns), 120 MHz (8.333 ns) in BBMUX-120, 25 MHz in scan shift and capture
      - core clock
    * - ``rst_n``
      - input
@@ -79,7 +79,7 @@ the pad's function.
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``clk`` / 2
-     - 51.5 MHz (19.416 ns)
+     - 51.5 MHz (19.416 ns), 60 MHz (16.666 ns) in BBMUX-120
      - forwarded clock
    * - ``out_data[15:0]``
      - output
@@ -374,6 +374,18 @@ two apart by ``ID``.
      - 0x1 (CCM = 0)
      - 0xCC (ACM/VCM)
      - 1.3
+   * - BBMUX-120 (A1's function)
+     - 0xBB3D0002
+     - 0x1 (CCM = 0)
+     - 0xCC (ACM/VCM)
+     - 2.0
+
+BBMUX-120 reads A1's ``ID``, so software learns the grade from the board. Its
+ISCR tick, and with it the unit of ``DELAY``, is 33.333 ns (four cycles of
+the 120 MHz core clock) against 38.835 ns in BBMUX. Every register, reset
+value and cycle seen at the ports is A1's, except that in scan capture
+``out_req`` reaches ``req_pending`` one capture later (the specification,
+"Speed grade BBMUX-120").
 
 Colliding requests
 ------------------

@@ -7,7 +7,10 @@ RTL with the grade's define for 8.333 ns, built the layout to its merged GDS,
 ran the whole ``signoff run signoff/bbmux120.toml`` in the func, shift,
 capture and bist modes at the three corners, then ``make grade-paths-120``,
 every own check and ``make views-120``, in 80 minutes. ``make check-cases-120``
-ran afterwards on the same build. The clone stood where sign-off finds no
+ran afterwards on the same build. Its first attempt missed the late SRAM clock
+case, which read A0's parasitics and failed on the missing files instead of on
+skew; with 150b407 every case was caught, the grade's tight-clock case for
+``scripts/grade_paths.tcl`` included (``signoff/r17_check_cases.txt``). The clone stood where sign-off finds no
 locked files beside it, so ``lock`` was not applicable there; ``signoff lock``
 in the project passed. The excerpts are in ``signoff/r17_*.txt``.
 
