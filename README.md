@@ -195,7 +195,10 @@ SIGNOFF PASS.
 | `make a1-cases` | each A1 check on its bad input, which must fail: a narrower layer list for the XOR and the DEF comparison, a tight clock for the patched paths, A0's final netlist against A1's RTL, each revision's bench expectations on the other's final netlist, unchanged netlists for the cone comparison, and a patch asked for one cone too many |
 | `make revisions` | the `resets` run on A1's RTL, and each revision's expectations on the other's RTL, which must fail (in `make test`) |
 | `make gds-120` | the BBMUX-120 layout from the RTL to the merged GDS, into `build/bbmux120/` |
-| `make signoff-120` | `make gds-120`, then the grade's whole `signoff run` with its own checks and views |
+| `make signoff-120` | `make gds-120`, then the grade's whole `signoff run signoff/bbmux120.toml`, `make grade-paths-120`, its own checks and views, into `build/bbmux120/` and `build/signoff/bbmux120/` |
+| `make grade-paths-120` | the SRAM read per macro with its planned skew, the SRAM inputs by pin kind, the 18 output words and `out_req`, in every mode and corner on the grade's sign-off parasitics |
+| `make check-cases-120`, `make checks-120`, `make views-120` | the own checks, their bad-input cases and the hand-off views on the grade's build |
+| `make groups-120 STAGE=cts` | the failing setup ends of a grade stage grouped by register bank, as in the study at 8.333 ns |
 | `make spi-miso-trials` | the spi_miso pad trials of run R7 at the three corners, in the layout tool's timer, on the final netlist with sign-off's parasitics |
 | `make proofs` | the proofs that surviving mutants change nothing at the core's ports (tests/proofs), with one on a caught mutant that must fail |
 | `make unit-picture` | the final layout's placement with the standard cells coloured by unit, into `build/bbmux/checks/unit_placement.png` (the release run's is [runs/unit_placement.png](runs/unit_placement.png)) |
