@@ -256,10 +256,10 @@ each run that decided something is linked in the last column.
    * - R19
      - e97750d (revisions A0 and A1)
      - clean clone, as R18, with ``make signoff-a1`` to its end
-     - TBD-R19
-     - TBD-R19
-     - TBD-R19
+     - +0.898 (sign-off)
+     - 0.00
+     - +0.079 (sign-off)
      - 0
-     - TBD-R19
-     - TBD-R19
+     - 0 DRC, 0 router, 0 after the patch
+     - 704,100 standard cells (36,108), 0 added
      - :doc:`r18_r19_bbmux`

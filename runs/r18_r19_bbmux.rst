@@ -21,7 +21,16 @@ R19 is the same command on a clean clone of e97750d, the commit of R17, run to
 its end: A1's sign-off, ``make eco-paths-a1``, ``make checks-a1``, ``make
 views-a1``, ``make xor-a1`` and ``make a1-cases``. A0's synthesized netlist
 and final DEF are again R15's byte for byte, and A1's synthesized netlist and
-final DEF are R16's byte for byte. TBD-R19-RESULT
+final DEF are R16's byte for byte. The verdict was R16's: SIGNOFF OPEN with
+29 checks passing, ``lock`` and ``frozen`` (15 of 15) included, and
+``electrical`` open on the spi_miso row alone, with setup +0.898 ns and hold
++0.079 ns in every mode and corner. The patched paths keep +2.346 ns of setup
+and +0.436 ns of hold at the slow corner, every own check passed, the 44 view
+checks passed, the XOR differs on Metal1 to Metal3, Via1 and Via2 alone, and
+every A1 bad-input case was caught. ``record`` wrote A1's figures, and
+``runs/signoff.csv`` stayed as it was. The run took 116 minutes beside other runs, and
+``signoff/r19_summary.txt`` has its lines.
 
-Neither clone had the locked files beside it, so ``lock`` was not applicable
-in either; ``signoff lock`` in the project passed.
+R18's clone stood where sign-off finds no locked files beside it, so its
+``lock`` was not applicable; R19's clone stood beside them and ``lock``
+passed.

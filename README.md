@@ -66,7 +66,9 @@ R17's.
 
 **Release 2.0, not signed off.** Release 2.0 is commit e97750d, the commit
 of the runs R17 and R19; the commits after it add run records and documents.
-It adds the speed grade BBMUX-120 to revisions A0 and A1 of BBMUX. Every build comes from the same
+It adds the speed grade BBMUX-120 to revisions A0 and A1 of BBMUX. One
+later commit, 150b407, gives a bad-input case of `make check-cases` the
+build's own parasitics; it changes no build. Every build comes from the same
 tree:
 
 | Grade and revision | `ID` | `CTRL` after reset | Built by | Sign-off run |
@@ -87,7 +89,14 @@ Every own check passed, with the grade's path report
 no locked files beside it; `signoff lock` in the project passed. The record
 is [runs/r17_bbmux120.rst](runs/r17_bbmux120.rst).
 
-TBD-R19
+R19 is `make signoff-a1 THREADS=8 SIGNOFF_FLAGS="--record -j 5"` on a clean
+clone of e97750d beside the locked files. It rebuilt A0 from the RTL, whose
+synthesized netlist and final DEF are R15's byte for byte, and A1 on it,
+whose netlist and DEF are R16's byte for byte, and ended SIGNOFF OPEN on the
+spi_miso row alone with 29 checks passing, `lock` and `frozen` included, setup
++0.898 ns and hold +0.079 ns, as R16 did. The record is
+[runs/r18_r19_bbmux.rst](runs/r18_r19_bbmux.rst). `.ci/run` on a clean clone
+of 524cef4 passed in 820 s.
 
 R15 and R16 are release 1.3's runs, each on its own clean clone of ae60a24
 (see [doc/releases.rst](doc/releases.rst)). They ended SIGNOFF OPEN on the
@@ -127,8 +136,9 @@ What each release from 1.0 to 2.0 closed is in the release history,
   identical logs of the twelve runs on A1's and the grade's RTL at 8.333 ns,
   and on the grade's RTL passing all twelve at 9.708 ns, not on a port trace or
   a proof.
-- R17 and R19 ran in clones that sign-off finds no locked files beside, so
-  their `lock` is not applicable; `signoff lock` in the project passed.
+- R17 ran in a clone that sign-off finds no locked files beside, so its
+  `lock` is not applicable; `signoff lock` in the project passed, and R19's
+  `lock` passed beside them.
 - spi_miso's pad drives 10.25 pF, the board's 10 pF plus the pad pin's own
   0.25 pF, which the timer adds to a three-state driver's load. The delay
   tables of every tri-state and bidirectional pad of the kit end at 10 pF, so
@@ -165,7 +175,7 @@ What each release from 1.0 to 2.0 closed is in the release history,
   decoders, lane logic, and the grade's capture stage beside BBMUX's, which
   keeps A0's text as it was), the proof harnesses in tests/proofs repeat the
   core's port list and parts of each other, and `scripts/grade_paths.tcl`
-  repeats the corner set-up of `scripts/eco_paths.tcl`.
+  repeats the corner set-up of `scripts/eco_paths.tcl` and `scripts/clock_tree.tcl`.
 
 ## Building and testing
 
