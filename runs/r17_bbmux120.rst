@@ -12,7 +12,10 @@ case, which read A0's parasitics and failed on the missing files instead of on
 skew; with 150b407 every case was caught, the grade's tight-clock case for
 ``scripts/grade_paths.tcl`` included (``signoff/r17_check_cases.txt``). The clone stood where sign-off finds no
 locked files beside it, so ``lock`` was not applicable there; ``signoff lock``
-in the project passed. The excerpts are in ``signoff/r17_*.txt``.
+in the project passed. The excerpts are in ``signoff/r17_*.txt``; the worst
+setup path (macro 2's read, +0.148 ns) and the worst hold path (a data input
+of macro 0, +0.060 ns at the fast corner) are in
+``signoff/r17_worst_paths.txt``.
 
 The verdict was SIGNOFF OPEN. 23 checks passed, and five stayed open on the
 rows of ``tb/pending``: ``electrical`` on spi_miso's load (12 items, as in
