@@ -2,14 +2,16 @@
 // We register each FIFO word with the ISCR of its pop, judge a packet by its
 // first word (disabled, null deleted, dropped or stored) and send the words of
 // a stored packet through a one-word holding register to the buffer. The
-// CRC-8 over bytes 1 to 187 goes into the 24th word, and the packet is
-// committed with its timestamp and DNP once that word has been taken.
+// user packet's CRC-8 (packet bytes 1 to 187, then its ISSY and DNP bytes)
+// goes into the 24th word, and the packet is committed with its timestamp and
+// DNP once that word has been taken.
 module bbmux_adapter (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        in_rst_n,
     input  logic        flush,
     input  logic        test_en,
+    input  logic        test_mode,
 
     input  logic        fifo_empty,
     input  logic [69:0] fifo_rdata,
@@ -61,49 +63,28 @@ module bbmux_adapter (
         crc_word = value;
     endfunction
 
-    function automatic logic [7:0] crc_half(input logic [7:0] crc, input logic [31:0] data);
-        logic [7:0] value;
-        value = crc;
-        for (int i = 31; i >= 0; i--) begin
-            value = crc_bit(value, data[i]);
-        end
-        crc_half = value;
-    endfunction
-
     // The CRC is linear, so each result bit is the parity of a fixed set of
     // data and state bits. Written as masks, it becomes a balanced XOR tree
-    // instead of the 64-deep chain that the bit loop gave in synthesis.
-    function automatic logic [63:0] word_data_mask(input int bit_index);
+    // instead of the 64-deep chain that the bit loop gave in synthesis. The
+    // masks are constants, so the loops run once at elaboration.
+    function automatic logic [7:0][63:0] data_masks();
         logic [7:0] value;
         for (int i = 0; i < 64; i++) begin
             value = crc_word(8'h00, 64'd1 << i);
-            word_data_mask[i] = value[bit_index];
+            for (int j = 0; j < 8; j++) data_masks[j][i] = value[j];
         end
     endfunction
 
-    function automatic logic [7:0] word_state_mask(input int bit_index);
+    function automatic logic [7:0][7:0] state_masks();
         logic [7:0] value;
         for (int i = 0; i < 8; i++) begin
             value = crc_word(8'd1 << i, 64'd0);
-            word_state_mask[i] = value[bit_index];
+            for (int j = 0; j < 8; j++) state_masks[j][i] = value[j];
         end
     endfunction
 
-    function automatic logic [31:0] half_data_mask(input int bit_index);
-        logic [7:0] value;
-        for (int i = 0; i < 32; i++) begin
-            value = crc_half(8'h00, 32'd1 << i);
-            half_data_mask[i] = value[bit_index];
-        end
-    endfunction
-
-    function automatic logic [7:0] half_state_mask(input int bit_index);
-        logic [7:0] value;
-        for (int i = 0; i < 8; i++) begin
-            value = crc_half(8'd1 << i, 32'd0);
-            half_state_mask[i] = value[bit_index];
-        end
-    endfunction
+    localparam logic [7:0][63:0] DATA_MASK  = data_masks();
+    localparam logic [7:0][7:0]  STATE_MASK = state_masks();
 
     // input register
     logic        word_valid;
@@ -221,6 +202,7 @@ module bbmux_adapter (
     logic [7:0]  crc_first;
     logic [7:0]  crc_body;
     logic [7:0]  crc_final;
+    logic [63:0] crc_tail;
     logic [63:0] hold_data_next;
     logic [9:0]  hold_addr_next;
     logic [6:0]  slot_triple;
@@ -234,12 +216,15 @@ module bbmux_adapter (
     assign last_load   = take_body && pkt_state == PKT_STORE && body_last;
 
     // The sync byte is zeroed instead of skipped, since a zero byte leaves a
-    // cleared register at zero.
+    // cleared register at zero. The last word's CRC runs on over the ISSY and
+    // DNP bytes that the framer puts behind bytes 184 to 187.
+    assign crc_tail = {word_data[63:32], 2'b10, pkt_iscr, dnp[pkt_stream]};
+
     always_comb begin
         for (int j = 0; j < 8; j++) begin
-            crc_first[j] = ^({8'h00, word_data[55:0]} & word_data_mask(j));
-            crc_body[j]  = ^(word_data & word_data_mask(j)) ^ ^(pkt_crc & word_state_mask(j));
-            crc_final[j] = ^(word_data[63:32] & half_data_mask(j)) ^ ^(pkt_crc & half_state_mask(j));
+            crc_first[j] = ^({8'h00, word_data[55:0]} & DATA_MASK[j]);
+            crc_body[j]  = ^(word_data & DATA_MASK[j]) ^ ^(pkt_crc & STATE_MASK[j]);
+            crc_final[j] = ^(crc_tail & DATA_MASK[j]) ^ ^(pkt_crc & STATE_MASK[j]);
         end
     end
     assign slot_triple = {1'b0, slot[word_stream]} + {slot[word_stream], 1'b0};
@@ -441,7 +426,7 @@ module bbmux_adapter (
     // interface rules
     logic check_on;
 
-    assign check_on = rst_n && !flush;
+    assign check_on = rst_n && !flush && !test_mode;
 
     for (genvar s = 0; s < 8; s++) begin : g_check
         assert property (@(posedge clk) disable iff (!check_on)

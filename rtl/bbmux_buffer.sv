@@ -9,6 +9,7 @@ module bbmux_buffer (
     input  logic        rst_n,
     input  logic        flush,
     input  logic        test_en,
+    input  logic        test_mode,
 
     input  logic        wr_valid,
     input  logic [2:0]  wr_stream,
@@ -318,15 +319,18 @@ module bbmux_buffer (
     assign bist_fail = bist_fail_q;
 
     // occupied slots
+    logic check_armed;
     logic check_on;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            check_on <= 1'b0;
+            check_armed <= 1'b0;
         end else begin
-            check_on <= 1'b1;
+            check_armed <= 1'b1;
         end
     end
+
+    assign check_on = check_armed && !test_mode;
 
     for (genvar s = 0; s < 8; s++) begin : g_count
         logic       inc;

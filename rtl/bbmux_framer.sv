@@ -1,9 +1,11 @@
-// Frame builder. A pick starts on a waiting request, either with the port idle
-// or timed so that the next frame follows the current one without a gap. The
-// frame then runs at one word per out_clk period: a read stage fetches the
-// stream's stored words three periods ahead, a build stage forms the BBHEADER,
-// the user packets (with CRC-8, ISSY and DNP put in) or zero padding, and an
-// output stage scrambles the word and presents it for the next aligned edge.
+// Frame builder. A pick starts on a waiting request once no pick is pending
+// and the current frame, if any, has reached the word from which the next one
+// follows it without a gap, so a late request waits no longer than one on an
+// idle port. The frame then runs at one word per out_clk period: a read stage
+// fetches the stream's stored words three periods ahead, a build stage forms
+// the BBHEADER, the user packets (with CRC-8, ISSY and DNP put in) or zero
+// padding, and an output stage scrambles the word and presents it for the next
+// aligned edge.
 module bbmux_framer #(
     parameter int LANES = 8
 ) (
@@ -11,6 +13,7 @@ module bbmux_framer #(
     input  logic        rst_n,
     input  logic        flush,
     input  logic        test_en,
+    input  logic        test_mode,
 
     input  logic        cfg_ccm,
     input  logic [1:0]  cfg_rolloff,
@@ -89,12 +92,10 @@ module bbmux_framer #(
     logic [11:0] frame_cnt_q;
     logic       word_valid_q;
     logic       load;
-    logic       port_idle;
     logic       next_due;
 
-    assign port_idle  = !pend_q && !frame_active_q && !word_valid_q;
-    assign next_due   = !pend_q && frame_active_q && frame_cnt_q == AHEAD_AT;
-    assign pick_start = !flush && !out_phase && req_pending && (port_idle || next_due);
+    assign next_due   = !pend_q && (!frame_active_q || frame_cnt_q >= AHEAD_AT);
+    assign pick_start = !flush && !out_phase && req_pending && next_due;
     assign req_take   = pick_start;
     assign load       = pend_q && pend_cnt_q == LOAD_AT;
     assign busy       = pick_start || pend_q || frame_active_q || word_valid_q;
@@ -671,15 +672,18 @@ module bbmux_framer #(
     assign frame_start = frame_start_q;
 
     // interface rules
+    logic check_armed;
     logic check_on;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            check_on <= 1'b0;
+            check_armed <= 1'b0;
         end else begin
-            check_on <= !flush;
+            check_armed <= !flush;
         end
     end
+
+    assign check_on = check_armed && !test_mode;
 
     assert property (@(posedge clk) disable iff (!check_on || flush)
         pick_valid |-> pend_q && pend_cnt_q == PICK_AT);

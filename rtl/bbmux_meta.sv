@@ -8,6 +8,7 @@ module bbmux_meta (
     input  logic         rst_n,
     input  logic         flush,
     input  logic         test_en,
+    input  logic         test_mode,
 
     input  logic         commit_valid,
     input  logic [2:0]   commit_stream,
@@ -236,7 +237,7 @@ module bbmux_meta (
     // per-stream pointers and copies
     logic check_on;
 
-    assign check_on = rst_n && !flush;
+    assign check_on = rst_n && !flush && !test_mode;
 
     for (genvar s = 0; s < 8; s++) begin : g_stream
         localparam int MACRO = s / 4;

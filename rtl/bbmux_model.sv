@@ -7,6 +7,7 @@ module bbmux_model (
     input  logic         rst_n,
     input  logic         flush,
     input  logic         test_en,
+    input  logic         test_mode,
 
     input  logic [175:0] cfg_delay,
     input  logic         iscr_load,
@@ -173,6 +174,6 @@ module bbmux_model (
     end
 
     // one release for each entry
-    assert property (@(posedge clk) rel_valid |-> oldest_valid[rel_stream]);
+    assert property (@(posedge clk) disable iff (test_mode) rel_valid |-> oldest_valid[rel_stream]);
 
 endmodule

@@ -5,9 +5,7 @@ module bbmux_out_port (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_en,
-`ifdef BBMUX_GRADE
     input  logic        test_mode,
-`endif
     input  logic        block_req,
     input  logic        out_req,
     input  logic        word_valid,
@@ -100,9 +98,9 @@ module bbmux_out_port (
     end
 
     // A request is registered only at an aligned edge. Reset keeps
-    // req_pending low, so the property needs no disable clause.
+    // req_pending low, and scan data can set it at any edge.
     property p_pending_aligned;
-        @(posedge clk) (!out_phase && !req_pending) |=> !req_pending;
+        @(posedge clk) disable iff (test_mode) (!out_phase && !req_pending) |=> !req_pending;
     endproperty
 
     a_pending_aligned: assert property (p_pending_aligned);

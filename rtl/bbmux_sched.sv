@@ -10,6 +10,7 @@ module bbmux_sched #(
     input  logic         rst_n,
     input  logic         flush,
     input  logic         test_en,
+    input  logic         test_mode,
 
     input  logic         pick_start,
     input  logic [21:0]  iscr,
@@ -470,6 +471,6 @@ module bbmux_sched #(
     end
 
     // the framer starts no pick while one is in flight
-    assert property (@(posedge clk) pick_start |-> (phase[OUT_PHASE:0] == '0));
+    assert property (@(posedge clk) disable iff (test_mode) pick_start |-> (phase[OUT_PHASE:0] == '0));
 
 endmodule
