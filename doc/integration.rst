@@ -244,10 +244,18 @@ The board provides three clocks and takes one back:
      - the chip, to the modulator
      - 51.5 MHz, ``clk`` divided by 2
 
+A packet reaches the input FIFO on the second ``in_clk`` rising edge after the
+one that samples its last byte, so a source that stops ``in_clk`` must give two
+more rising edges after a packet's last byte first. Otherwise the packet waits
+in the port until ``in_clk`` runs again, and an input-port or chip reset in the
+meantime loses it.
+
 Timing is closed with 10 pF on every output and with every input driven as by
 the kit's ``sg13g2_buf_8``. A board load above 10 pF is not covered. The
-output pads' own Liberty limit is 0.7 to 2.6 pF, below the board's 10 pF, but
-their delay tables reach 30 pF, so the 10 pF is inside the characterized data.
+output pads (``sg13g2_IOPadOut16mA``) have a Liberty limit on their pad pin of
+2.1 pF at the slow corner to 6.5 pF at the fast corner, below the board's
+10 pF, but their delay tables end at 15 pF, so the 10 pF is inside the
+characterized data.
 The three-state pad of ``spi_miso`` is the exception (see "Listed misses").
 
 ``test_mode`` and ``scan_en`` are tied low in normal use and driven only by the
@@ -286,7 +294,7 @@ starts (see the specification, "Clocks and resets").
    * - ``CTRL.IN_RESET`` (input-port reset)
      - one SPI write to set and one to clear, over 2 us
    * - BIST (input-port reset and datapath flush in hardware)
-     - the whole run, 20,480 ``clk`` cycles (199 us)
+     - the whole run, 20,488 ``clk`` cycles (199 us)
 
 After the reset ``CTRL.IN_RESET`` is 1, so the input port ignores traffic, and
 no stream is enabled. The modulator may request frames at once and then gets
@@ -467,8 +475,9 @@ BIST
 ----
 
 BIST runs March C- with all-zero and all-one words on all ten SRAMs through
-their functional ports, one macro row at a time, and takes 20,480 ``clk``
-cycles (199 us). It runs only while the input port is in reset and the output
+their functional ports, one macro row at a time, and takes 20,488 ``clk``
+cycles (199 us): 20,480 March C- operations and 8 cycles that collect the last
+compare results. It runs only while the input port is in reset and the output
 port is idle:
 
 1. Set ``CTRL.IN_RESET`` to 1 and stop requesting frames. The frame in flight
@@ -724,7 +733,7 @@ the grade is known from the board (its clock oscillator), not from the chip.
    * - Output rate
      - 824 Mbit/s
      - 960 Mbit/s
-   * - BIST run, 20,480 cycles
+   * - BIST run, 20,488 cycles
      - 199 us
      - 171 us
 

@@ -214,9 +214,12 @@ Output frames
 -------------
 
 The modulator raises ``out_req`` after an ``out_clk`` rise, and the chip samples
-it at the next rise. A request registered at rise ``k`` gets its first header
-word launched at rise ``k + 6`` (``k + 7`` with fewer than eight lanes), and
-the modulator captures that word at rise ``k + 7``. The frame's 3,637 words
+it at the next rise. A request registered at rise ``k`` on an idle port gets
+its first header word launched at rise ``k + 6`` (``k + 7`` with fewer than
+eight lanes), and the modulator captures that word at rise ``k + 7``. A request
+registered while a frame is being sent gets its frame back to back, on the rise
+after the current frame's last word, or at rise ``k + 6`` (``k + 7``) when that
+is later. The frame's 3,637 words
 follow at one word a rise, with ``out_valid`` high throughout and ``out_sof``
 with the first word only. Between frames ``out_valid``, ``out_sof`` and
 ``out_data`` are low.
@@ -402,7 +405,8 @@ as below, or the order is free and either outcome is correct.
      - the event wins and the bit stays set
    * - ``out_req`` sampled high while a frame is being sent
      - the request is registered and waits, and its frame follows the current
-       one back to back
+       one back to back, or its first word is launched at rise ``k + 6``
+       (``k + 7`` with fewer than eight lanes) when that is later
    * - ``out_req`` sampled high while a request already waits
      - not registered. The next request can be registered once the waiting
        one is taken by its pick
@@ -416,9 +420,15 @@ as below, or the order is free and either outcome is correct.
      - refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes
    * - ``BIST.START`` while BIST runs
      - refused, ``STATUS.BIST_REFUSED`` is set and the run goes on
+   * - ``BIST.START`` taking effect in the cycle in which ``out_req`` is
+       registered
+     - the run starts, the request waits through it, and its frame follows the
+       run
    * - SPI write of ``CTRL.IN_RESET`` = 1 during a packet
-     - the partial packet is discarded without a count or a status bit, and
-       packets already stored are kept
+     - the partial packet is discarded without a count or a status bit of its
+       own, and packets already stored are kept. A DNP count, ``DROP_COUNT``
+       or ``STATUS.DROP[s]`` that its first word already caused stays, as for
+       a packet cut by ``in_sop``
    * - packet bytes while the input-port reset is asserted
      - ignored. After the release, bytes count from the next ``in_sop``
    * - register read in the cycle its counter or level changes
@@ -426,5 +436,8 @@ as below, or the order is free and either outcome is correct.
    * - ``STREAM_CFG`` written while a pick is in flight
      - the pick's snapshot holds the old or the new value, either is correct,
        and the new value takes effect at the next snapshot at the latest
+   * - ``CTRL`` written while a pick is in flight
+     - the frame's MATYPE-1 (``CCM`` and ``RO``) holds the old or the new
+       value, either is correct
    * - ``out_req`` while BIST runs
      - ignored, and the modulator must request again after the run

@@ -133,6 +133,11 @@ low) may appear anywhere. Bytes are packed eight to a 64-bit word, first byte in
 bits 63:56. The 24th word of a packet holds bytes 184 to 187 in bits 63:32 and
 zero below.
 
+A packet reaches the FIFO on the second ``in_clk`` rising edge after the one
+that samples its last byte. A source that stops ``in_clk`` must give those two
+edges first, because until then the packet waits in the port and an input-port
+or chip reset loses it.
+
 A packet that is cut short by a new ``in_sop`` is ended with an abort word, and
 the new packet is taken as usual. Bytes outside a packet are ignored. The FIFO
 is eight words deep and does not fill in normal operation (see "Input FIFO
@@ -256,9 +261,12 @@ and reads the counter one short of its limit and two beyond it. At about 5.3 ms
 of input that run is too long for the sign-off's testbench runs, so ``make
 test`` runs it on the RTL with the project's simulator.
 
-The adapter computes the packet's CRC-8 over bytes 1 to 187 (the useful part
-without the sync byte) and stores it in bits 31:24 of the 24th word. The CRC-8
-is the one of EN 302 307-1 5.1.4: generator x^8 + x^7 + x^6 + x^4 + x^2 + 1,
+The adapter computes the CRC-8 of the user packet (see "User packet on air")
+and stores it in bits 31:24 of the 24th word. It covers the UP's UPL - 8 bits
+after the sync byte (EN 302 307-1 5.1.4 and annex D.3), which are packet bytes
+1 to 187, the three ISSY bytes and the DNP byte. The ISSY and DNP are known
+when the last word is taken, so the CRC runs on over them there. The CRC-8 is
+the one of EN 302 307-1 5.1.4: generator x^8 + x^7 + x^6 + x^4 + x^2 + 1,
 register cleared before the first bit, bits taken most significant first, no
 final inversion.
 
@@ -277,8 +285,8 @@ and DNP appended to the packet):
    * - Bytes
      - Content
    * - 0
-     - CRC-8 of the previous UP of the same stream (zero for the first UP after
-       reset or BIST), in place of the sync byte
+     - CRC-8 of bytes 1 to 191 of the previous UP of the same stream (zero for
+       the first UP after reset or BIST), in place of the sync byte
    * - 1 to 187
      - packet bytes 1 to 187
    * - 188 to 190
@@ -332,7 +340,9 @@ releases the core from the chip reset (the second rising ``clk`` edge after
 releases the model's oldest packet when the ISCR of cycle ``v + 2`` minus the
 packet's due time is not negative, and the model occupancy is one lower from
 cycle ``v + 4``. A run of past-due packets therefore leaves each stream's model
-at one packet every eight cycles.
+at one packet every eight cycles. The engine reads ``DELAY`` at every visit, so
+a new value written while packets wait in a model applies to them from the next
+visit.
 
 Frames keep that pace, with one exception. At a pick of a stream whose model is
 empty and which keeps packets in the chip, the picked stream's two register
@@ -353,9 +363,11 @@ model occupancy ``m``, arrivals in the last frame interval ``a``, ``DELAY`` and
 ``BOUND``. The frame being judged ends at ``E = T + P``.
 
 Arrivals are counted in intervals of one frame time (7,274 core cycles) that
-restart at every pick and at the end of each interval. A pick that falls on
-the end of an interval takes that interval's count, and any other pick takes
-the last full interval. Back-to-back picks therefore count exactly the frame
+restart at every pick and at the end of each interval. ``a`` counts the
+stream's packets committed to its ring in the interval, not packets dropped or
+null packets deleted, and it is 0 until the first interval after a chip reset
+or a BIST run has ended. A pick that falls on the end of an interval takes that
+interval's count, and any other pick takes the last full interval. Back-to-back picks therefore count exactly the frame
 before, and a pick after an idle spell counts a recent frame time, not the
 whole spell.
 
@@ -431,7 +443,8 @@ first header word leaves on the 12th core edge after capture (14 with fewer
 than eight lanes), which is the 6th (7th) ``out_clk`` rising edge after the one
 that sampled ``out_req``. While a frame is being sent, the pick starts so that
 the next frame's first word leaves on the edge after the current frame's last
-word.
+word, or on the 6th (7th) ``out_clk`` rising edge after the capture when that
+is later, for a request registered too late for back to back.
 
 A frame is 3,637 words, each held for one ``out_clk`` period and launched on a
 core edge at which ``out_clk`` rises. ``out_valid`` is high for every word of a
@@ -487,7 +500,7 @@ document.
 
 A write is loaded at the 40th rising edge into a holding register that only
 the chip reset clears, and a toggle hands it to the core, so ``spi_cs_n`` may
-rise right after the last edge. A read hands the address over after the 8th
+rise half a period after the last edge. A read hands the address over after the 8th
 edge, and the core returns the data with a toggle before the 16th edge.
 
 The core takes each toggle through a two-stage synchronizer. A write takes
@@ -513,11 +526,11 @@ register values and nothing else.
    * - A0
      - 0xBB3D0001
      - 0x3 (IN_RESET = 1, CCM = 1, RO = 0)
-     - release 1.0 to 1.2, the full flow from the RTL
+     - the full flow from the RTL
    * - A1
      - 0xBB3D0002
      - 0x1 (IN_RESET = 1, CCM = 0, RO = 0)
-     - release 1.3, a change of Metal1 to Metal3, Via1 and Via2 on A0's layout
+     - a change of Metal1 to Metal3, Via1 and Via2 on A0's layout
 
 A time-slicing multiplexer sends its streams at different MODCODs, which
 MATYPE-1 signals as ACM/VCM (CCM/ACM bit 0, EN 302 307-1 clause 5.1.6). In A1
@@ -534,9 +547,12 @@ up: r0) with all-zero and all-one words through the macros' functional ports,
 one row at a time: packet macros 0 to 3 with metadata macro 0, then 4 to 7
 with metadata macro 1. A start (``BIST.START``) is accepted only while
 ``CTRL.IN_RESET`` is 1 and no frame is being sent or waiting; otherwise it sets
-``STATUS.BIST_REFUSED``. While BIST runs, the input-port reset is held in
-hardware, the datapath is flushed and ``out_req`` is ignored. A run takes
-20,480 cycles (about 199 us). ``BIST.FAIL`` has one bit a macro (0 to 7 the
+``STATUS.BIST_REFUSED``. A frame counts as being sent until the edge that
+launches its last word, so a start that takes effect at that edge or later is
+accepted and the last word still leaves whole. While BIST runs, the input-port
+reset is held in hardware, the datapath is flushed and ``out_req`` is ignored.
+A run takes 20,488 cycles (about 199 us): the 20,480 March C- operations and 8
+more cycles in which the last compare results are collected. ``BIST.FAIL`` has one bit a macro (0 to 7 the
 packet macros, 8 and 9 the metadata macros).
 
 Configuration limits
