@@ -238,7 +238,7 @@ a1-stages: synth
 
 # the mask layers in which A1's GDS differs from A0's, and a picture of the patch's area
 # (the cells on the rerouted nets with a margin, from the patch report)
-A1_PATCH_AREA := 2230 1360 2700 1570
+A1_PATCH_AREA := 1200 840 1570 1110
 
 xor-a1:
 	@mkdir -p $(A1_BUILD)/xor

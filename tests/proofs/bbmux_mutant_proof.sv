@@ -330,6 +330,13 @@ module bbmux_mutant_proof #(
                      mutant_flight != oldest_flight;
 `endif
 
+`ifdef MUTANT_OLDEST_RETURN_HIGH
+    // oldest_return stuck at 1 where the oldest copy's flags take a return
+    assign differs = !flush && !u_core.u_meta.g_stream[STREAM].oldest_event &&
+                     !u_core.u_meta.oldest_issue[STREAM] && u_core.u_meta.oldest_flight[STREAM] &&
+                     !u_core.u_meta.g_stream[STREAM].oldest_return;
+`endif
+
 `ifdef MUTANT_OLDEST_RETURN
     // any port B read of the stream's macro slot taken as its oldest return
     localparam int MACRO = STREAM / 4;

@@ -76,6 +76,9 @@ PROOFS = [
           "rtl/bbmux_meta.sv:363, oldest_flight of stream 0 set on an oldest event", GRADE_120, 1200),
     Proof("head_issue_1_120", "MUTANT_HEAD_ISSUE", 1, "ASSUME_ENV", META, "pass",
           "rtl/bbmux_meta.sv:124, head_issue of stream 1 also on a head grant of stream 0", GRADE_120, 1200),
+    Proof("oldest_return_high_4_120", "MUTANT_OLDEST_RETURN_HIGH", 4, "ASSUME_ENV", META, "pass",
+          "rtl/bbmux_meta.sv:371, oldest_return of stream 4 stuck at 1 where the oldest copy's flags "
+          "take a return", GRADE_120, 1200),
     Proof("snap_due_120", "MUTANT_SNAP_DUE", 4, "ASSUME_ENV", META, "pass",
           "rtl/bbmux_sched.sv:127, iscr[10] inverted in the due time of any stream without a head copy",
           GRADE_120, 1200),
