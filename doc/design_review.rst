@@ -502,8 +502,8 @@ with ``+test=NAME``.
      - R17's record, ``make port-trace``, ``make port-trace-case``, R20
 
 The testbench runs, own checks and sign-off checks named in the last column
-were last run in R20 (BBMUX-120), R21 (revision A0) and R22 (revision A1), the
-sign-off runs of release 2.1 at commit 768601f, and passed there. The records
+were last run in R23 (revision A0), R24 (revision A1) and R25 (BBMUX-120), the
+sign-off runs of release 2.2 at commit baf6822, and passed there. The records
 and stage logs named there belong to the runs they name. Sign-off as a whole
 stayed open in each of them on spi_miso's board load beyond the pad's delay
 tables, which no case above covers.

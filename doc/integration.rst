@@ -43,9 +43,9 @@ Two tools price the workload's power, and they count different things.
 Sign-off's power check takes the whole chip, pads included, from its own run
 of the workload on the final netlist. The own IR check takes only what the
 core rails carry, from the simulator's switching activity of the same run.
-The figures below are at the slow corner, from runs R20 (BBMUX-120) and R21
+The figures below are at the slow corner, from runs R25 (BBMUX-120) and R23
 (A0), whose workload runs send the same data per core cycle. A1 keeps A0's
-cells and differs in five rewired spares (30.22 mW in R22).
+cells and differs in five rewired spares (30.54 mW in R24).
 
 .. list-table:: Workload power by group, slow corner (mW)
    :header-rows: 1
@@ -60,17 +60,17 @@ cells and differs in five rewired spares (30.22 mW in R22).
      - 0.29
      - 0.33
    * - clock tree
-     - 2.76
-     - 3.17
+     - 3.05
+     - 3.62
    * - flops
-     - 3.35
-     - 3.82
+     - 3.36
+     - 3.85
    * - other logic
      - 0.75
-     - 0.82
+     - 0.84
    * - total
-     - 30.22
-     - 34.69
+     - 30.54
+     - 35.19
 
 Most of the pad figure is the output pads switching their 10 pF board loads
 from the 3.0 V I/O supply. The kit's pad Liberty tables each pad's I/O side
@@ -99,20 +99,20 @@ the other logic agree within 0.1 mW.
      - A0
      - BBMUX-120
    * - core-rail power at the workload (IR check)
-     - 6.7 mW
-     - 7.7 mW
+     - 7.0 mW
+     - 8.2 mW
    * - static IR drop at the workload power (sign-off)
-     - VDD 0.097%, VSS 0.071%
-     - VDD 0.107%, VSS 0.064%
+     - VDD 0.103%, VSS 0.068%
+     - VDD 0.109%, VSS 0.068%
    * - static IR drop at 1.25 times the workload (IR check), VDD and VSS
-     - 0.13% and 0.11%
-     - 0.13% and 0.10%
+     - 0.11% and 0.10%
+     - 0.11% and 0.10%
    * - with BIST on the north SRAM row, VDD and VSS
-     - 0.37% and 0.27% (58.4 mW)
-     - 0.41% and 0.30% (67.8 mW)
+     - 0.36% and 0.26% (58.8 mW)
+     - 0.41% and 0.30% (68.4 mW)
    * - with BIST on the south SRAM row, VDD and VSS
-     - 0.34% and 0.26%
-     - 0.37% and 0.27%
+     - 0.33% and 0.27%
+     - 0.37% and 0.29%
 
 Pinout
 ------
@@ -303,7 +303,7 @@ padding-only frames.
 Timing at the pins
 ------------------
 
-The windows below come from sign-off's timing of run R11 in the functional
+The windows below come from sign-off's timing of run R23 (A0) in the functional
 mode. ``make pin-windows`` prints them again from a sign-off folder. It times
 every port path with sign-off's own layout, parasitics and constraints, and
 fails unless its constraints are the ones sign-off timed and its slack at each
@@ -328,29 +328,29 @@ next ``out_clk`` rise.
      - Setup slack
      - Hold slack
    * - slow
-     - 7.08 to 7.84 ns
-     - 3.38 to 6.67 ns
-     - 4.246 ns
-     - 2.382 ns
+     - 7.61 to 8.43 ns
+     - 3.48 to 6.16 ns
+     - 4.763 ns
+     - 2.488 ns
    * - typical
-     - 4.36 to 4.84 ns
-     - 1.90 to 4.26 ns
-     - 6.658 ns
-     - 0.900 ns
+     - 4.70 to 5.21 ns
+     - 1.96 to 3.92 ns
+     - 7.000 ns
+     - 0.965 ns
    * - fast
-     - 3.00 to 3.33 ns
-     - 1.14 to 2.96 ns
-     - 7.958 ns
-     - 0.144 ns
+     - 3.22 to 3.57 ns
+     - 1.17 to 2.71 ns
+     - 8.211 ns
+     - 0.175 ns
 
 The words are ``out_data``, ``out_sof`` and ``out_valid``. The earliest change is
 1.0 ns plus the hold slack, and the latest is the 19.416 ns period less the
 8.5 ns output delay and the setup slack. The ``out_clk`` delay is counted from
 the ``clk`` pin, so the board's own clock driver comes on top of it. Taken over
-all corners, a word is stable from 6.67 ns after the rise that launches it
-until 1.14 ns after the next rise, so the modulator has at least 12.74 ns of
-setup and 1.14 ns of hold at the pins. The worst pins are ``out_data[3]``
-(``out_data[11]`` at the fast corner) for setup and ``out_sof`` for hold.
+all corners, a word is stable from 6.16 ns after the rise that launches it
+until 1.17 ns after the next rise, so the modulator has at least 13.26 ns of
+setup and 1.17 ns of hold at the pins. The worst pins are ``out_data[12]``
+(``out_data[4]`` at the fast corner) for setup and ``out_data[6]`` for hold.
 
 ``out_req`` may arrive from 0 to 8.0 ns after the ``out_clk`` rise at its pin.
 It is sampled at the next ``out_clk`` rise (see the interface document,
@@ -363,14 +363,14 @@ It is sampled at the next ``out_clk`` rise (see the interface document,
      - ``out_req`` setup slack
      - ``out_req`` hold slack
    * - slow
-     - 1.383 ns
-     - 8.018 ns
+     - 0.459 ns
+     - 8.561 ns
    * - typical
-     - 5.122 ns
-     - 4.917 ns
+     - 4.518 ns
+     - 5.274 ns
    * - fast
-     - 7.056 ns
-     - 3.354 ns
+     - 6.634 ns
+     - 3.628 ns
 
 Input port
 ~~~~~~~~~~
@@ -386,24 +386,25 @@ from 1.0 to 4.0 ns after the ``in_clk`` rise at the pins.
      - Hold slack
      - Accepted change, after the ``in_clk`` rise at its pin
    * - slow
-     - 1.845 ns
-     - 2.764 ns
-     - -1.76 to 5.84 ns
+     - 1.627 ns
+     - 3.038 ns
+     - -2.03 to 5.62 ns
    * - typical
-     - 3.284 ns
-     - 2.115 ns
-     - -1.11 to 7.28 ns
+     - 3.141 ns
+     - 2.284 ns
+     - -1.28 to 7.14 ns
    * - fast
-     - 4.095 ns
-     - 1.778 ns
-     - -0.77 to 8.09 ns
+     - 4.007 ns
+     - 1.892 ns
+     - -0.89 to 8.00 ns
 
 The earliest accepted change is 1.0 ns less the hold slack, and the latest is
 4.0 ns plus the setup slack. Over all corners the chip takes data that changes
-anywhere from 0.77 ns before to 5.84 ns after the ``in_clk`` rise that launches
-it. A source that keeps to the 1.0 to 4.0 ns budget therefore has 1.77 ns of
-margin at the early end and 1.84 ns at the late end. The worst pins are
-``in_data[3]`` for setup and ``in_stream[2]`` for hold, at every corner.
+anywhere from 0.89 ns before to 5.62 ns after the ``in_clk`` rise that launches
+it. A source that keeps to the 1.0 to 4.0 ns budget therefore has 1.89 ns of
+margin at the early end and 1.62 ns at the late end. The worst pins are
+``in_data[2]`` for setup, and ``in_data[6]`` (slow corner) and ``in_data[4]``
+for hold.
 
 SPI
 ~~~
@@ -417,19 +418,20 @@ SPI
      - Hold slack (slow, typical, fast)
    * - ``spi_mosi``, ``spi_cs_n``
      - 0 to 20 ns after the ``spi_sclk`` fall
-     - 0.898, 2.301, 3.092 ns
-     - 27.239, 26.392, 25.944 ns
+     - 0.887, 2.292, 3.079 ns
+     - 27.011, 26.274, 25.908 ns
    * - ``spi_cs_n`` into the SPI reset (recovery and removal)
      - as above
-     - 2.748, 3.465, 3.898 ns
-     - 26.184, 25.731, 25.457 ns
+     - 3.733, 4.056, 4.260 ns
+     - 25.260, 25.179, 25.122 ns
    * - ``spi_miso``
      - 20 ns output delay, 0 ns minimum
-     - 3.504, 5.836, 7.062 ns
-     - 6.599, 3.785, 2.449 ns
+     - 3.639, 5.921, 7.116 ns
+     - 7.090, 4.067, 2.610 ns
 
-The ``spi_mosi`` setup path at the slow corner is the worst path of the chip, so
-the master must keep to its 20 ns after the falling edge at 20 MHz.
+The ``spi_mosi`` setup path at the slow corner is the chip's second worst
+after ``out_req``, so the master must keep to its 20 ns after the falling edge
+at 20 MHz.
 
 SPI protocol
 ------------
@@ -633,7 +635,7 @@ change ``scan_en`` in the same window as the scan data (BBMUX specification,
 Revision A1
 -----------
 
-Revision A1 (release 1.3) is a metal-only change of A0's layout. ``CTRL``
+Revision A1 is a metal-only change of A0's layout. ``CTRL``
 resets to 0x1 (CCM = 0) and ``ID`` reads 0xBB3D0002. Pinout, pads, bond pads,
 supplies, the register map and the timing at the pins are those of A0, and
 the cells and their places are A0's, fill included. ``make eco-a1`` builds A1
@@ -645,10 +647,9 @@ from A0's final database:
    and ``spi_rsp_rdata[1]``.
 2. ``scripts/eco_decode.py`` simulates A0's final netlist and finds the one net
    that equals ``spi_req_addr == 0``, the ID address.
-3. ``flow/eco_a1.tcl`` rewires five spare cells of groups 48 and 77 and holds
-   every other net fixed. The touched nets are routed on Metal1 to Metal3; one
-   neighbour that blocked a spare's pin, ``frame_count[11]``, is rerouted with
-   them. No cell is added, moved or resized.
+3. ``flow/eco_a1.tcl`` rewires five spare cells of groups 21 and 9 and holds
+   every other net fixed. The touched nets are routed on Metal1 to Metal3.
+   No cell is added, moved or resized.
 4. The DEF is compared with A0's (only the listed nets change, on Metal1 to
    Metal3, Via1 and Via2), the patched netlist is proved equal to A1's RTL, and
    the GDS is merged with Metal1 to Metal3 filled anew and A0's fill on every
@@ -665,33 +666,33 @@ from A0's final database:
      - the register now holds CCM itself, where A0's holds its complement;
        an inverter behind Q gives its readers what they had and one in front
        of D turns the write logic's value back
-     - ``spare_48_nor2_1`` (B kept low), ``spare_48_inv_1``
+     - ``spare_21_nor2_1`` (B kept low), ``spare_21_inv_1``
    * - ``ccm_q``
      - none, it reads through the inverter behind ``cfg_ccm``
      -
    * - ``spi_rsp_rdata[0]``
      - D forced low at the ID address
-     - ``spare_77_mux2_1`` (A1 kept low)
+     - ``spare_21_mux2_1`` (A1 kept low)
    * - ``spi_rsp_rdata[1]``
      - one input of its NAND forced low at the ID address, so D is high there
-     - ``spare_77_inv_1``, ``spare_77_nor2_1``
+     - ``spare_9_inv_1``, ``spare_9_nor2_1``
 
 The patch report (``build/bbmux_a1/eco/patch.rpt``) gives each spare's
 distance to the cell that it serves, the wire length of every rerouted net and
 the spares that remain: 400 of 405, with every spare flop and NAND still free.
 A group whose inverter, NOR or multiplexer is used leaves those kinds up to
-277 um away from some row points, against 148 um before.
+266 um away from some row points, against 148 um before.
 
-Sign-off of A1 (run R16) gave the same verdict and slack as A0's, and the
-patched paths keep at least +2.346 ns of setup and +0.105 ns of hold in every
+Sign-off of A1 (run R24) gave the same verdict and slack as A0's, and the
+patched paths keep at least +1.582 ns of setup and +0.198 ns of hold in every
 mode and corner. Of the hand-off views that ``make views-a1`` writes into
 ``build/bbmux_a1/views/``, the LEF and the SDC files are A0's byte for byte.
 The GDS, both netlists and the SPEF files are new, and the Liberty models
-differ from A0's in table values alone, by 2.4 ps at most.
+differ from A0's in table values alone, by 0.9 ps at most.
 
 Test patterns must know one change. The scan chains keep their order and
 length, and no spare joins a chain, so a flush test passes as before. The
-register ``cfg_ccm`` is the 1,111th flop from ``in_data[2]`` in chain 2 of
+register ``cfg_ccm`` is the 727th flop from ``in_data[1]`` in chain 1 of
 1,642, and in A1 it holds CCM where A0's holds its complement. A pattern that
 loads a value there, or captures one, must take it inverted against A0's
 patterns, and the captures of ``spi_rsp_rdata[1:0]`` after a read of address
@@ -708,7 +709,7 @@ board feeds ``clk`` at 120 MHz (8.333 ns) and the modulator receives
 the reset values of revision A1 and every budget at the pins in nanoseconds
 are those of BBMUX, so a board built for BBMUX takes the grade with a faster
 clock oscillator. The specification's section "Speed grade BBMUX-120" gives
-the plan, and the results are in the README and runs R17 and R20.
+the plan, and the results are in the README and runs R17 and R25.
 
 The ISCR advances every four core cycles, so its tick is 33.333 ns (30 MHz) in
 the grade and 38.835 ns in BBMUX. Software must convert receiver delays with
@@ -756,7 +757,7 @@ grade's own final netlist.
 Listed misses
 -------------
 
-These items are open at release 2.1 (revisions A0 and A1 of BBMUX, and the
+These items are open at release 2.2 (revisions A0 and A1 of BBMUX, and the
 speed grade BBMUX-120). None changes the pinout, and the register map differs
 between the revisions only as "Revision A1" says.
 
@@ -771,15 +772,15 @@ between the revisions only as "Revision A1" says.
        ``electrical`` stays open on this row. Every tri-state and bidirectional
        pad of the kit adds 0.16 to 0.39 pF of its own (run R7)
      - the 10 pF board load plus the pad pin's own 0.25 pF; the extrapolation
-       costs 0.045 ns of the 3.62 ns setup slack at the slow corner, and a
+       costs 0.045 ns of the 3.64 ns setup slack at the slow corner (R23), and a
        board load of 9.75 pF or less stays inside the tables
    * - placed standard cells over the first plan
-     - 36,108 against the first plan of about 31,000 (run R10); the
-       specification now plans the measured breakdown
-     - none at the pins; the utilization target was met at 52.00%
+     - 36,504 in run R23 against the first plan of about 31,000; the
+       specification plans the breakdown measured in run R10
+     - none at the pins; the utilization target was met at 51.97%
    * - spare-cell share
-     - 1.34% of the cell area against "near 1%"; farthest point 148.0 um from
-       a group against 150 um
+     - 1.32% of the cell area against "near 1%" (run R23); farthest point
+       148.0 um from a group against 150 um
      - 2 um of margin in the reach of a spare group
    * - surviving mutants of BBMUX
      - default draw 30 of 30 and 17 of 20 (runs R15, R16, R21 and R22),
@@ -789,15 +790,37 @@ between the revisions only as "Revision A1" says.
        sign-off's 40 s
      - none
    * - spare cells after revision A1
-     - 400 of 405 spares free; groups 48 and 77 have no free inverter, NOR or
-       multiplexer left, so those kinds are up to 277 um from some row points
-       (NAND and flop still 148 um)
+     - 400 of 405 spares free; group 21 has no free inverter, NOR or
+       multiplexer left and group 9 no inverter or NOR, so those kinds are up
+       to 266 um from some row points (NAND and flop still 148 um; run R24)
      - a later metal-only change near the SPI registers takes them from the
        next groups, or uses the NANDs
    * - repeated blocks in the RTL
      - register decoders and lane logic listed by the duplicates tool, and the
        grade's capture stage beside BBMUX's in ``bbmux_buffer.sv``
      - none, left as they are under the RTL freeze
+   * - RTL assertions in test mode
+     - every assertion of the RTL is off while ``test_mode`` is high, so the
+       functional cycles that the ``test_mode`` run spends in test mode with
+       ``scan_en`` low are checked only by the testbench's own checks
+     - none
+   * - scan session of the ``test_mode`` run
+     - three patterns from one fixed data seed; with that seed the RTL before
+       the assertions were tied to ``test_mode`` failed on ``bbmux_adapter``'s
+       and ``bbmux_buffer``'s assertions, and other seeds fire the buffer's only
+       now and then
+     - none
+   * - late frame requests
+     - requests sampled 1 to 4 ``out_clk`` rises before a frame's last word are
+       checked one by one in ``test_mode``, the others by the request model in
+       every run; the ``k + 7`` timing with fewer than eight lanes has no build
+       and no run
+     - none
+   * - CRC-8 of a UP checked from the sent words
+     - only where the UP before it lies in the same data field; a UP that
+       follows the previous frame's last UP is checked against the reference
+       model alone
+     - none
    * - surviving mutants of BBMUX-120
      - draws at 8.333 ns on b2040de: default 30 of 30 and 16 of 20, ``--seed 2``
        29 of 30 and 20 of 20, ``--seed 3`` 28 of 30 and 17 of 20 (record of

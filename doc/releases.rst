@@ -4,6 +4,35 @@ Release history
 Each release of BBMUX closed the items below. The items still open and the
 current sign-off status are in the README, "Status".
 
+Release 2.2
+-----------
+
+Release 2.2 is commit baf6822, recorded by runs R23 (A0), R24 (A1) and R25
+(BBMUX-120), each on a clean clone beside the locked files. It mends three
+defects of the RTL, so all three builds were laid out again.
+
+- The CRC-8 that replaces a UP's sync byte now covers the previous UP's
+  UPL - 8 bits: packet bytes 1 to 187, its ISSY and its DNP byte (EN 302
+  307-1 5.1.4 and annex D.3). It covered bytes 1 to 187 only, so a standard
+  receiver rejected every UP after a stream's first. The adapter carries the
+  CRC on over the four bytes when it takes the last word. The reference model
+  gives ``up_crc`` in place of ``packet_crc``.
+- A frame request registered 1 to 4 ``out_clk`` rises before a frame's last
+  word is launched at rise ``k + 6``, as on an idle port. It waited for the
+  end of the frame and launched at ``R + 6``.
+- The RTL's assertions are off while ``test_mode`` is high, since scan data
+  puts arbitrary values into every register. No cell changes for this.
+- The testbench checks each of them and failed on the RTL before the mends
+  (commit 5c2a3ec): every UP's CRC-8 from the sent words, the request model
+  with no allowance for late requests, and in ``test_mode`` a scan session
+  with the assertions on, a UP whose CRC covers a nonzero DNP, and requests
+  sampled 1 to 4 rises before a frame's last word.
+- The specification, interface and integration notes give the CRC coverage,
+  the launch of a late request, a BIST run of 20,488 cycles, the 16 mA output
+  pads' Liberty figures, the two ``in_clk`` edges after a packet, what the
+  scheduler's ``a`` counts, when ``DELAY`` applies, and three more collision
+  rows. The limits of revision B0 are among the locked files; B0 is not built.
+
 Release 2.1
 -----------
 

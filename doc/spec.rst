@@ -824,8 +824,8 @@ starts with a trunk to the middle of the band and branches from there to the
 core, the ten macros and the output port. Insertion delay is at most 3.5 ns,
 measured from the pad, and skew is at most 0.6 ns over every sink, macro clock
 pins included. Both limits come from the output port, where the forwarded clock
-and its data leave from the same tree. On the release layout (run R11) the
-tree measured 2.994 ns and 0.399 ns at the slow corner, on sign-off's
+and its data leave from the same tree. On the release layout (run R23) the
+tree measured 3.440 ns and 0.531 ns at the slow corner, on sign-off's
 parasitics with the 5% derates. The macro clock pins may be scheduled up
 to 0.3 ns ahead of the register tree, inside the 0.6 ns, because the macros'
 input hold is about 1 ns at the slow corner (an estimate from the SRAM model).
@@ -1097,10 +1097,9 @@ first take buffers away in front of a pin, nearest the pin first, where the
 pin stays within 0.5 ns of the latest sink, which on this layout none does.
 Setup takes the capture clock early and the SRAM clock late, and about 0.8 ns
 of each side's clock is its own, so the read's slack is about 0.12 ns less
-than its lead here. In R17 the leads are 0.23 to 0.47 ns on sign-off's
-parasitics and the read keeps +0.123 to +0.281 ns of setup (macro 2 is the
-lowest, with room for one buffer only), reported per macro by
-``scripts/grade_paths.tcl``.
+than its lead here. In R25 the leads are 0.30 to 0.42 ns on sign-off's
+parasitics and the read keeps +0.187 to +0.312 ns of setup (macro 0 is the
+lowest), reported per macro by ``scripts/grade_paths.tcl``.
 
 The read stays single-cycle in every mode. BIST's last March element reads the
 macros of a row on every cycle through the same capture registers, and
@@ -1130,9 +1129,8 @@ pins are the earliest sinks and, after the ECO round, their capture registers
 the latest, so the read's lead and the rest of the tree share the 0.6 ns. The
 ECO round keeps the registers below the latest other sink and each SRAM pin
 within 0.5 ns of it, leaving about 0.1 ns for the difference between our
-extraction and sign-off's. In R17 the tree measured 3.021 ns of insertion and
-0.504 ns of skew at the slow corner, from macro 0's SRAM pin to a capture
-register of macro 6.
+extraction and sign-off's. In R25 the tree measured 3.330 ns of insertion and
+0.513 ns of skew at the slow corner.
 
 Output port and ``out_req``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -298,3 +298,38 @@ each run that decided something is linked in the last column.
      - 0 DRC, 0 router, 0 after the patch
      - 704,100 standard cells (36,108), 0 added
      - :doc:`r20_release`
+   * - R23
+     - baf6822 (release 2.2, revision A0)
+     - clean clone beside the locked files, beside R24 and R25, the flow to
+       the merged GDS from the mended RTL, ``make signoff`` with
+       ``--record``, bad-input cases
+     - +0.459 (sign-off)
+     - 0.00
+     - +0.068 (sign-off, SRAM pin, estimate)
+     - 0
+     - 0 DRC, 0 router
+     - 712,567 standard cells (36,504)
+     - :doc:`r23_release`
+   * - R24
+     - baf6822 (release 2.2, revision A1)
+     - clean clone beside the locked files, A0 built again (R23's DEF byte
+       for byte), ``make signoff-a1`` with ``--record`` to its end
+     - +0.459 (sign-off)
+     - 0.00
+     - +0.068 (sign-off, SRAM pin, estimate)
+     - 0
+     - 0 DRC, 0 router, 0 after the patch
+     - 712,567 standard cells (36,504), 0 added
+     - :doc:`r23_release`
+   * - R25
+     - baf6822 (release 2.2, BBMUX-120)
+     - clean clone beside the locked files, the flow to the merged GDS from
+       the mended RTL, whole sign-off run with ``--record``, path report,
+       port traces, own checks, views
+     - +0.203 (sign-off, SRAM pin, estimate)
+     - 0.00
+     - +0.043 (sign-off, SRAM pin, estimate)
+     - 0
+     - 0 DRC, 0 router
+     - 707,656 standard cells (35,929)
+     - :doc:`r23_release`
