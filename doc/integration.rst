@@ -783,9 +783,9 @@ between the revisions only as "Revision A1" says.
        148.0 um from a group against 150 um
      - 2 um of margin in the reach of a spare group
    * - surviving mutants of BBMUX
-     - default draw 30 of 30 and 17 of 20 (runs R15, R16, R21 and R22),
-       ``--seed 2`` 29 of 30 and 19 of 20, ``--seed 3`` 28 of 30 and 17 of 20
-       (on ae60a24, 30778f9 and again on 768601f); every survivor is proved equal, except 94 of the third draw,
+     - default draw 30 of 30 and 17 of 20 (runs R23 and R24), ``--seed 2``
+       29 of 30 and 19 of 20, ``--seed 3`` 28 of 30 and 17 of 20 (on
+       baf6822); every survivor is proved equal, except 94 of the third draw,
        which the ``drop_count`` run of ``make long-runs`` catches outside
        sign-off's 40 s
      - none
@@ -822,13 +822,18 @@ between the revisions only as "Revision A1" says.
        model alone
      - none
    * - surviving mutants of BBMUX-120
-     - draws at 8.333 ns on b2040de: default 30 of 30 and 16 of 20, ``--seed 2``
-       29 of 30 and 20 of 20, ``--seed 3`` 28 of 30 and 17 of 20 (record of
-       R20 to R22); every survivor is proved equal in use by ``make proofs``
-       on the grade's RTL, 92 (``test_mode`` stuck at 1 in ``req_test_q``'s
-       input) with ``test_mode`` held from reset, except 94, which the
-       ``drop_count`` run catches on A0's RTL and which was not run on the
-       grade's
+     - draws at 8.333 ns on baf6822: default 29 of 30 and 16 of 20 (R25),
+       ``--seed 2`` 29 of 30 and 19 of 20, ``--seed 3`` 28 of 30 and 17 of 20
+       (record of R23 to R25); every survivor is proved equal in use by
+       ``make proofs`` on the grade's RTL, 92 (``test_mode`` stuck at 1 in
+       ``req_test_q``'s input) with ``test_mode`` held from reset and 26 by a
+       proof added after the release commit, except two. 94 of the third draw
+       is caught by the ``drop_count`` run on the grade's RTL at 8.333 ns
+       (outside sign-off's 40 s). 110 of the second draw inverts bit 5 of the
+       BIST address, so BIST visits the rows in another order whose down
+       elements still run exactly against its up elements. March C- then
+       reads the same data from a working SRAM, so no run can see it at the
+       pins, and it has no test and no proof
      - none
 
 Hand-off views

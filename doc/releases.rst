@@ -33,6 +33,12 @@ defects of the RTL, so all three builds were laid out again.
   scheduler's ``a`` counts, when ``DELAY`` applies, and three more collision
   rows. The limits of revision B0 are among the locked files; B0 is not built.
 
+After the release commit, R25's default draw left the grade's mutant 26, which
+``make proofs`` now proves equal (a863469), and ``make xor-a1`` draws the area
+of the patch's new spare groups. The draws with seeds 2 and 3 and the run of
+``drop_count`` on the grade's RTL with mutant 94 are in the record of R23 to
+R25.
+
 Release 2.1
 -----------
 

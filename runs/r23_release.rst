@@ -160,8 +160,21 @@ survivors 96, 104 and 109 that ``make proofs`` proves, and 29 of 30 and 16 of
 release 2.1's draw; 26 is new (stream 4's ``oldest_return`` stuck at 1 where
 the oldest copy's flags take a return). ``oldest_return_high_4_120`` proves
 it equal after the release commit (a863469), and fails with the property
-turned round. The draws with seeds 2 and 3 are in
-``signoff/r23_mutant_draws.txt``.
+turned round. ``make proofs`` then passed 24 of 24.
+
+The draws with seeds 2 and 3 ran on the clones after the runs
+(``signoff/r23_mutant_draws.txt``). A0 drew 29 of 30 and 19 of 20, then 28
+of 30 and 17 of 20, with the survivors of release 2.1's draws (25, 94; 6, 24,
+93, 94, 102), each proved or, for 94 of the third draw, caught by
+``drop_count``. The grade drew the same, with the same survivors except 110
+of the second draw in place of 94, and 94 of the third. ``drop_count`` was
+run on a copy of the grade's RTL with mutant 94 at 8.333 ns and failed
+(``two drops beyond the counter's limit: stream 1 DROP_COUNT 1, expected
+65535``), and passed on the grade's RTL. Mutant 110 inverts bit 5 of the BIST
+address, so BIST visits the rows in another order whose down elements still
+run exactly against its up elements. A working SRAM returns the same data to
+March C- in that order, so no run can see the mutant at the pins; it has no
+test and no proof and is listed.
 
 Not run or not covered: ``signoff run --release``; a late request with fewer
 than eight lanes, which no build has; RTL assertion checks of functional
