@@ -36,8 +36,8 @@ Documents: [specification](doc/spec.rst), [ports and registers](doc/interface.rs
 | metal-only change | metal and via masks only | n/a | Metal1 to Metal3, Via1, Via2 | n/a |
 
 A figure at an SRAM pin is an estimate, because the kit's slow and fast SRAM
-models are its typical data scaled ([specification](doc/spec.rst), "SRAM
-read").
+models are its typical data scaled ([specification](doc/spec.rst), "Timing
+budgets").
 
 ## Status
 
@@ -59,8 +59,8 @@ documents.
 Every own check, path report, view check, port-trace comparison and
 bad-input case passed in the three runs. The record is
 [runs/r23_release.rst](runs/r23_release.rst), the history of releases is in
-[doc/releases.rst](doc/releases.rst), and `.ci/run` passed on a clean clone
-of a863469 (739 s). Revision B0's limits are among the locked files;
+[doc/releases.rst](doc/releases.rst), and `.ci/run` passed on clean clones
+of a863469 (739 s) and 04f0c4b (972 s). Revision B0's limits are among the locked files;
 B0 is deferred and not built.
 
 ## Open
