@@ -420,10 +420,11 @@ as below, or the order is free and either outcome is correct.
      - refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes
    * - ``BIST.START`` while BIST runs
      - refused, ``STATUS.BIST_REFUSED`` is set and the run goes on
-   * - ``BIST.START`` taking effect in the cycle in which ``out_req`` is
-       registered
+   * - ``BIST.START`` taking effect one cycle before the aligned edge that
+       registers ``out_req``
      - the run starts, the request waits through it, and its frame follows the
-       run
+       run. A start that takes effect at that edge is refused, because a frame
+       is then waiting
    * - SPI write of ``CTRL.IN_RESET`` = 1 during a packet
      - the partial packet is discarded without a count or a status bit of its
        own, and packets already stored are kept. A DNP count, ``DROP_COUNT``
