@@ -22,7 +22,7 @@ FLOW_CONFIG := $(wildcard flow/config.tcl)
 
 SYNTH_DIR := $(BBMUX_BUILD)/synth
 
-.PHONY: all synth floorplan place cts route eco finish gds views equiv bench long-runs revisions proofs early check-floorplan xcheck test signoff clean
+.PHONY: all synth floorplan place cts route eco finish gds views equiv bench long-runs revisions bist-order-case proofs early check-floorplan xcheck test signoff clean
 
 all: place
 
@@ -181,6 +181,29 @@ revisions:
 		fi; \
 	done
 
+# The bist run on a copy of the RTL in which every reader of the BIST address sees bit 5
+# inverted. The rows are then walked in another order that a healthy SRAM cannot show, so
+# only the March C- checker at the macros can fail the run.
+BIST_ORDER_DIR := $(BBMUX_BUILD)/bist-order-case
+
+bist-order-case:
+	@rm -rf $(BIST_ORDER_DIR)
+	@mkdir -p $(BIST_ORDER_DIR)/rtl
+	@cp $(RTL) $(BIST_ORDER_DIR)/rtl/
+	@sed -i -e "0,/^);$$/s//);\n\n    logic [9:0] bist_addr_q;\n    assign bist_addr = bist_addr_q ^ 10'h020;/" \
+		-e 's/\<bist_addr <= /bist_addr_q <= /' $(BIST_ORDER_DIR)/rtl/bbmux_bist.sv
+	@if [ "$$(grep -c "^    assign bist_addr = bist_addr_q ^ 10'h020;$$" $(BIST_ORDER_DIR)/rtl/bbmux_bist.sv)" != 1 ] \
+		|| ! grep -q 'bist_addr_q <= ' $(BIST_ORDER_DIR)/rtl/bbmux_bist.sv || grep -q '\<bist_addr <= ' $(BIST_ORDER_DIR)/rtl/bbmux_bist.sv; then \
+		echo "FAIL case bist_order: the patch did not apply to the copy of rtl/bbmux_bist.sv"; exit 1; \
+	fi
+	@if BBMUX_SIM="$(BENCH_RTL_SIM)" scripts/bench_test.sh bist_order bist $(addprefix $(BIST_ORDER_DIR)/,$(RTL)) > $(BIST_ORDER_DIR)/bist_order.log 2>&1; then \
+		echo "FAIL case bist_order: the bist run passed with bit 5 of the BIST address inverted"; exit 1; \
+	elif grep -q '^ERROR \[.*\] March C- ' $(BIST_ORDER_DIR)/bist_order.log; then \
+		echo "PASS case bist_order: $$(grep -m1 '^ERROR \[.*\] March C- ' $(BIST_ORDER_DIR)/bist_order.log)"; \
+	else \
+		echo "FAIL case bist_order: $$(grep -m1 '^FAIL ' $(BIST_ORDER_DIR)/bist_order.log || echo "no result"), and no March C- failure in $(BIST_ORDER_DIR)/bist_order.log"; exit 1; \
+	fi
+
 # four-state run of the RTL: no control output unknown after reset
 xcheck:
 	@mkdir -p $(BBMUX_BUILD)/xcheck
@@ -192,6 +215,7 @@ test:
 	$(MAKE) bench
 	$(MAKE) long-runs
 	$(MAKE) revisions
+	$(MAKE) bist-order-case
 	$(MAKE) port-trace
 	$(MAKE) xcheck
 	$(MAKE) place

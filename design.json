@@ -53,7 +53,8 @@
     "top": "bbmux_tb",
     "files": [
       "model/bbmux_ref_pkg.sv",
-      "tb/bbmux_tb.sv"
+      "tb/bbmux_tb.sv",
+      "tb/bbmux_march_check.sv"
     ],
     "inc": [],
     "data": [],
