@@ -22,7 +22,7 @@ FLOW_CONFIG := $(wildcard flow/config.tcl)
 
 SYNTH_DIR := $(BBMUX_BUILD)/synth
 
-.PHONY: all synth floorplan place cts route eco finish gds views equiv bench long-runs revisions bist-order-case proofs early check-floorplan xcheck test signoff clean
+.PHONY: all synth floorplan place cts route eco finish gds views equiv bench long-runs revisions bist-order bist-order-case proofs early check-floorplan xcheck test signoff clean
 
 all: place
 
@@ -181,27 +181,48 @@ revisions:
 		fi; \
 	done
 
-# The bist run on a copy of the RTL in which every reader of the BIST address sees bit 5
+# The bist run with the March C- checker bound to the ten SRAMs, on A0's RTL and the grade's.
+# The checker reaches inside the design, which sign-off's bench may not, so it runs here. Each
+# run must end with a pass line for every macro.
+MARCH_CHECK    := tests/bist/bbmux_march_check.sv
+BIST_ORDER_DIR := $(BBMUX_BUILD)/bist-order
+BIST_ORDER_RUNS = "a0" "grade $(addprefix +define+,$(G120_DEFINES)) +period_ns=8.333"
+
+bist-order:
+	@mkdir -p $(BIST_ORDER_DIR)
+	@for run in $(BIST_ORDER_RUNS); do \
+		set -- $$run; name=$$1; shift; \
+		if ! BBMUX_SIM="$(BENCH_RTL_SIM) $$*" scripts/bench_test.sh bist_order_$$name bist $(RTL) $(MARCH_CHECK) > $(BIST_ORDER_DIR)/$$name.log 2>&1; then \
+			grep -m1 '^FAIL ' $(BIST_ORDER_DIR)/$$name.log || echo "FAIL bist_order_$$name: no result, see $(BIST_ORDER_DIR)/$$name.log"; exit 1; \
+		fi; \
+		passes=$$(grep -c '^March C- .*: pass, ' $(BIST_ORDER_DIR)/$$name.log); \
+		if [ "$$passes" -ne 10 ]; then \
+			echo "FAIL bist_order_$$name: $$passes of 10 macros reported March C- order, see $(BIST_ORDER_DIR)/$$name.log"; exit 1; \
+		fi; \
+		echo "PASS bist_order_$$name: March C- order at all 10 SRAMs, $$(grep -m1 '^test bist:' $(BIST_ORDER_DIR)/$$name.log)"; \
+	done
+
+# The same run on a copy of the RTL in which every reader of the BIST address sees bit 5
 # inverted. The rows are then walked in another order that a healthy SRAM cannot show, so
-# only the March C- checker at the macros can fail the run.
-BIST_ORDER_DIR := $(BBMUX_BUILD)/bist-order-case
+# only the checker can fail the run.
+BIST_ORDER_CASE := $(BBMUX_BUILD)/bist-order-case
 
 bist-order-case:
-	@rm -rf $(BIST_ORDER_DIR)
-	@mkdir -p $(BIST_ORDER_DIR)/rtl
-	@cp $(RTL) $(BIST_ORDER_DIR)/rtl/
+	@rm -rf $(BIST_ORDER_CASE)
+	@mkdir -p $(BIST_ORDER_CASE)/rtl
+	@cp $(RTL) $(BIST_ORDER_CASE)/rtl/
 	@sed -i -e "0,/^);$$/s//);\n\n    logic [9:0] bist_addr_q;\n    assign bist_addr = bist_addr_q ^ 10'h020;/" \
-		-e 's/\<bist_addr <= /bist_addr_q <= /' $(BIST_ORDER_DIR)/rtl/bbmux_bist.sv
-	@if [ "$$(grep -c "^    assign bist_addr = bist_addr_q ^ 10'h020;$$" $(BIST_ORDER_DIR)/rtl/bbmux_bist.sv)" != 1 ] \
-		|| ! grep -q 'bist_addr_q <= ' $(BIST_ORDER_DIR)/rtl/bbmux_bist.sv || grep -q '\<bist_addr <= ' $(BIST_ORDER_DIR)/rtl/bbmux_bist.sv; then \
+		-e 's/\<bist_addr <= /bist_addr_q <= /' $(BIST_ORDER_CASE)/rtl/bbmux_bist.sv
+	@if [ "$$(grep -c "^    assign bist_addr = bist_addr_q ^ 10'h020;$$" $(BIST_ORDER_CASE)/rtl/bbmux_bist.sv)" != 1 ] \
+		|| ! grep -q 'bist_addr_q <= ' $(BIST_ORDER_CASE)/rtl/bbmux_bist.sv || grep -q '\<bist_addr <= ' $(BIST_ORDER_CASE)/rtl/bbmux_bist.sv; then \
 		echo "FAIL case bist_order: the patch did not apply to the copy of rtl/bbmux_bist.sv"; exit 1; \
 	fi
-	@if BBMUX_SIM="$(BENCH_RTL_SIM)" scripts/bench_test.sh bist_order bist $(addprefix $(BIST_ORDER_DIR)/,$(RTL)) > $(BIST_ORDER_DIR)/bist_order.log 2>&1; then \
+	@if BBMUX_SIM="$(BENCH_RTL_SIM)" scripts/bench_test.sh bist_order bist $(addprefix $(BIST_ORDER_CASE)/,$(RTL)) $(MARCH_CHECK) > $(BIST_ORDER_CASE)/bist_order.log 2>&1; then \
 		echo "FAIL case bist_order: the bist run passed with bit 5 of the BIST address inverted"; exit 1; \
-	elif grep -q '^ERROR \[.*\] March C- ' $(BIST_ORDER_DIR)/bist_order.log; then \
-		echo "PASS case bist_order: $$(grep -m1 '^ERROR \[.*\] March C- ' $(BIST_ORDER_DIR)/bist_order.log)"; \
+	elif grep -q '^ERROR \[.*\] March C- ' $(BIST_ORDER_CASE)/bist_order.log; then \
+		echo "PASS case bist_order: $$(grep -m1 '^ERROR \[.*\] March C- ' $(BIST_ORDER_CASE)/bist_order.log)"; \
 	else \
-		echo "FAIL case bist_order: $$(grep -m1 '^FAIL ' $(BIST_ORDER_DIR)/bist_order.log || echo "no result"), and no March C- failure in $(BIST_ORDER_DIR)/bist_order.log"; exit 1; \
+		echo "FAIL case bist_order: $$(grep -m1 '^FAIL ' $(BIST_ORDER_CASE)/bist_order.log || echo "no result"), and no March C- failure in $(BIST_ORDER_CASE)/bist_order.log"; exit 1; \
 	fi
 
 # four-state run of the RTL: no control output unknown after reset
@@ -215,6 +236,7 @@ test:
 	$(MAKE) bench
 	$(MAKE) long-runs
 	$(MAKE) revisions
+	$(MAKE) bist-order
 	$(MAKE) bist-order-case
 	$(MAKE) port-trace
 	$(MAKE) xcheck

@@ -104,7 +104,7 @@ check-pad_list:
 check-activity:
 	$(call run_check,activity,\
 		rm -f $(ACTIVITY); \
-		$(call WORKLOAD_SIM,$(ACTIVITY)) $(FINAL).v model/bbmux_ref_pkg.sv tb/bbmux_tb.sv tb/bbmux_march_check.sv; \
+		$(call WORKLOAD_SIM,$(ACTIVITY)) $(FINAL).v model/bbmux_ref_pkg.sv tb/bbmux_tb.sv; \
 		if grep -q '^BENCH PASS' $(CHECKS_DIR)/activity.log && [ -s $(ACTIVITY) ]; then \
 			echo "PASS activity: $$(grep -m1 '^test workload' $(CHECKS_DIR)/activity.log) and nets written to $(ACTIVITY)"; \
 		else \
@@ -118,7 +118,7 @@ check-ir_report: check-activity
 
 # memory BIST on the final netlist, with a result for each SRAM
 check-bist_netlist:
-	$(call run_check,bist_netlist,BBMUX_SIM="$(BENCH_NETLIST_SIM)" scripts/bist_netlist.sh $(FINAL).v)
+	$(call run_check,bist_netlist,BBMUX_SIM="$(BENCH_NETLIST_SIM)" scripts/bist_netlist.sh $(FINAL).v tests/bist/bbmux_march_check.sv)
 
 # the resets test with every flop of the chip starting from a random value
 START_SEED = 7
@@ -238,7 +238,7 @@ check-cases:
 	BBMUX_CASE_IN=$(FINAL).odb BBMUX_CASE_OUT=$(CASES_DIR)/one_supply_pad.odb $(PNR) $(PNR_OPTIONS) tests/cases/one_supply_pad.tcl > $(CASES_DIR)/one_supply_pad.make.log 2>&1
 	@if [ ! -s $(ACTIVITY) ]; then \
 		mkdir -p $(CHECKS_DIR); \
-		$(call WORKLOAD_SIM,$(ACTIVITY)) $(FINAL).v model/bbmux_ref_pkg.sv tb/bbmux_tb.sv tb/bbmux_march_check.sv > $(CASES_DIR)/activity.log 2>&1 || true; \
+		$(call WORKLOAD_SIM,$(ACTIVITY)) $(FINAL).v model/bbmux_ref_pkg.sv tb/bbmux_tb.sv > $(CASES_DIR)/activity.log 2>&1 || true; \
 	fi
 	$(call run_case,one_supply_pad,BBMUX_CHECK_LAYOUT=$(CASES_DIR)/one_supply_pad.odb BBMUX_CHECK_DIR=$(CASES_DIR)/ir BBMUX_ACTIVITY=$(ACTIVITY) $(LAYOUT_RUN) scripts/ir_report.tcl,sources VDD)
 	python3 tests/cases/no_sram_access.py $(FINAL).v $(ACTIVITY) $(CASES_DIR)/no_sram_access.saif

@@ -53,8 +53,7 @@
     "top": "bbmux_tb",
     "files": [
       "model/bbmux_ref_pkg.sv",
-      "tb/bbmux_tb.sv",
-      "tb/bbmux_march_check.sv"
+      "tb/bbmux_tb.sv"
     ],
     "inc": [],
     "data": [],

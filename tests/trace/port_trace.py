@@ -15,7 +15,7 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 TRACE_TOP = "tests/trace/bbmux_port_trace.sv"
-BENCH_FILES = ("model/bbmux_ref_pkg.sv", "tb/bbmux_tb.sv", "tb/bbmux_march_check.sv")
+BENCH_FILES = ("model/bbmux_ref_pkg.sv", "tb/bbmux_tb.sv")
 
 PORTS = ("rst_n", "in_clk", "in_data", "in_sop", "in_valid", "in_stream", "out_req", "spi_sclk",
          "spi_cs_n", "spi_mosi", "test_mode", "scan_en", "out_clk", "out_sof", "out_valid",

@@ -1,4 +1,4 @@
-// March C- order at the SRAM macros' functional ports during the bench's BIST runs
+// March C- order at the SRAM macros' functional ports during the bench's BIST runs, bound beside the bench
 
 package bbmux_march_pkg;
 
