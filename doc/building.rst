@@ -19,7 +19,7 @@ and ``build/bbmux120`` (BBMUX-120).
    * - Command
      - What it does
    * - ``make test``
-     - what CI runs: the lock, design, bench, mutant and coverage checks of ``signoff``, the long testbench runs, the revision runs, the port traces of A1's and the grade's RTL, a four-state run of the RTL, the flow through placement, equivalence of the placed netlist with the RTL, ``signoff --early`` on the placed DEF, and the floorplan check with its failing case
+     - what CI runs: the lock, design, bench, mutant and coverage checks of ``signoff``, the long testbench runs, the revision runs, the March C- order runs and their case, the port traces of A1's and the grade's RTL, a four-state run of the RTL, the flow through placement, equivalence of the placed netlist with the RTL, ``signoff --early`` on the placed DEF, and the floorplan check with its failing case
    * - ``make long-runs``
      - the testbench runs that are too long for sign-off's 40 s (``drop_count``), on the RTL with the four-state simulator, into ``build/bbmux/long-runs/``
    * - ``make route``
@@ -31,7 +31,7 @@ and ``build/bbmux120`` (BBMUX-120).
    * - ``make views``
      - the hand-off views of the final database into ``build/bbmux/views/``: merged GDS, LEF abstract, Liberty model at each corner, netlists with and without the physical-only cells, SPEF of each corner and the SDC of every mode, each checked (``make check-view-cases`` shows every view check failing on a damaged copy)
    * - ``make checks``
-     - the project's own checks on the final layout: scan shift through every chain, the four-state run, clock insertion, skew and clock-path slew, utilization, the placed-cell breakdown by origin, spare reach and share with the spare map, decap and filler coverage, TopMetal2 wide-line spacing, the pad list, the IR report with both BIST rows, memory BIST on the final netlist with a result for each SRAM, and the resets test from a random start state on the RTL and the final netlist, into ``build/bbmux/checks/``
+     - the project's own checks on the final layout: scan shift through every chain, the four-state run, clock insertion, skew and clock-path slew, utilization, the placed-cell breakdown by origin, spare reach and share with the spare map, decap and filler coverage, TopMetal2 wide-line spacing, the pad list, the IR report with both BIST rows, memory BIST on the final netlist with a result for each SRAM and the March C- checker, and the resets test from a random start state on the RTL and the final netlist, into ``build/bbmux/checks/``
    * - ``make bist-netlist``, ``make resets-random``
      - the BIST or random-start checks alone, failing on a failed result
    * - ``make check-cases``
@@ -48,6 +48,10 @@ and ``build/bbmux120`` (BBMUX-120).
      - the XOR of A0's and A1's GDS layer by layer (``build/bbmux_a1/xor/layers.txt``), failing on any layer but Metal1 to Metal3, Via1 and Via2, and a picture of the patch's area
    * - ``make a1-cases``
      - each A1 check on its bad input, which must fail: a narrower layer list for the XOR and the DEF comparison, a tight clock for the patched paths, A0's final netlist against A1's RTL, each revision's bench expectations on the other's final netlist, unchanged netlists for the cone comparison, and a patch asked for one cone too many
+   * - ``make bist-order``
+     - the ``bist`` run on A0's RTL and on the grade's at 8.333 ns with the March C- checker of ``tests/bist`` bound to the ten SRAMs, which must report every macro; the checker reaches inside the design, so sign-off's bench leaves it out (in ``make test``)
+   * - ``make bist-order-case``
+     - the same run on a copy of the RTL in which bit 5 of the BIST address is read inverted, which must fail on the checker (in ``make test``)
    * - ``make revisions``
      - the ``resets`` run on A1's RTL, and each revision's expectations on the other's RTL, which must fail (in ``make test``)
    * - ``make gds-120``

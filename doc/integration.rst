@@ -817,9 +817,10 @@ between the revisions only as "Revision A1" says.
        and no run
      - none
    * - CRC-8 of a UP checked from the sent words
-     - only where the UP before it lies in the same data field; a UP that
-       follows the previous frame's last UP is checked against the reference
-       model alone
+     - every UP, the first of a data field against the stream's previous data
+       field; the runs split a UP between two data fields only at an offset of
+       80 words (after a stream's first full frame), and a stream disabled and
+       enabled again between two of its frames is in no run
      - none
    * - surviving mutants of BBMUX-120
      - draws at 8.333 ns on baf6822: default 29 of 30 and 16 of 20 (R25),

@@ -68,8 +68,8 @@ B0 is deferred and not built.
 - spi_miso's pad drives 10.25 pF, beyond the tri-state pad's 10 pF delay tables: the one open sign-off row, for all three builds ([tb/pending](tb/pending), [integration notes](doc/integration.rst), "Listed misses").
 - BBMUX-120's SRAM read keeps +0.187 ns (estimate) on macro 0 and the clock skew is 0.513 of 0.6 ns ([specification](doc/spec.rst), "Speed grade BBMUX-120"; design review H1 to H3).
 - A0's clk insertion is 3.440 ns against the 3.5 ns limit at the slow corner, and its skew 0.531 of 0.6 ns ([runs/r23_release.rst](runs/r23_release.rst)).
-- The grade's surviving mutant 26 of R25's draw is proved equal by a proof added after the release commit (a863469); mutant 110 of its second draw (BIST address bit 5 inverted, another row order for March C-) has no test and no proof ([integration notes](doc/integration.rst), "Listed misses").
-- Every RTL assertion is off while `test_mode` is high, so the `test_mode` run's functional cycles in test mode are judged by the testbench alone; the scan session rests on one fixed data seed; late requests are checked one by one only with eight lanes; the CRC-8 is checked from the sent words only within one data field ([integration notes](doc/integration.rst), "Listed misses").
+- Mutant 110 of the grade's second draw (BIST address bit 5 inverted, another row order for March C-) survives sign-off's draws, whose bench may not reach inside the design; the March C- checker of `make bist-order` at the SRAM pins catches it (`make bist-order-case`), outside sign-off ([integration notes](doc/integration.rst), "Listed misses").
+- Every RTL assertion is off while `test_mode` is high, so the `test_mode` run's functional cycles in test mode are judged by the testbench alone; the scan session rests on one fixed data seed; late requests are checked one by one only with eight lanes; a UP split between two data fields occurs in the runs only at an offset of 80 words ([integration notes](doc/integration.rst), "Listed misses").
 - The port-trace comparison sees a one-cycle delay on `out_req` in `resets` and `sched` only ([runs/r23_release.rst](runs/r23_release.rst)).
 - Sign-off's power check prices the SRAMs' accesses at about one in a hundred and weighs the flops' internal power above the layout tool's; the own IR check stands in for the core rails ([integration notes](doc/integration.rst), "Supplies and power").
 - Mutant 94 of BBMUX's third draw is caught only by `drop_count` in `make long-runs`, outside sign-off's 40 s ([integration notes](doc/integration.rst), "Listed misses").
@@ -90,7 +90,7 @@ build off. The flow also needs OpenROAD, KLayout, Verilator and the tools that
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off's lock, design, bench, mutant and coverage checks, the long and revision runs, the port traces of A1 and BBMUX-120, a four-state run, the flow through placement, equivalence, `signoff --early` and the floorplan check |
+| `make test` | what CI runs: sign-off's lock, design, bench, mutant and coverage checks, the long and revision runs, the March C- order runs at the SRAMs with their failing case, the port traces of A1 and BBMUX-120, a four-state run, the flow through placement, equivalence, `signoff --early` and the floorplan check |
 | `make signoff` | A0 from the RTL to the merged GDS, the whole sign-off, own checks and views |
 | `make signoff-a1` | A1 as a metal-only patch on A0's final database, its sign-off, patch paths, checks, views, XOR and bad-input cases |
 | `make signoff-120` | BBMUX-120 from the RTL to the merged GDS, its sign-off, path report, port-trace comparison with A1, own checks and views |
