@@ -757,7 +757,7 @@ grade's own final netlist.
 Listed misses
 -------------
 
-These items are open at release 2.2 (revisions A0 and A1 of BBMUX, and the
+These items are open at release 2.3 (revisions A0 and A1 of BBMUX, and the
 speed grade BBMUX-120). None changes the pinout, and the register map differs
 between the revisions only as "Revision A1" says.
 
@@ -783,9 +783,9 @@ between the revisions only as "Revision A1" says.
        148.0 um from a group against 150 um
      - 2 um of margin in the reach of a spare group
    * - surviving mutants of BBMUX
-     - default draw 30 of 30 and 17 of 20 (runs R23 and R24), ``--seed 2``
-       29 of 30 and 19 of 20, ``--seed 3`` 28 of 30 and 17 of 20 (on
-       baf6822); every survivor is proved equal, except 94 of the third draw,
+     - default draw 30 of 30 and 17 of 20 (runs R26 and R27, as R23 and
+       R24), ``--seed 2`` 29 of 30 and 19 of 20, ``--seed 3`` 28 of 30 and 17
+       of 20 (on 0be6394, as on baf6822); every survivor is proved equal, except 94 of the third draw,
        which the ``drop_count`` run of ``make long-runs`` catches outside
        sign-off's 40 s
      - none
@@ -823,18 +823,19 @@ between the revisions only as "Revision A1" says.
        enabled again between two of its frames is in no run
      - none
    * - surviving mutants of BBMUX-120
-     - draws at 8.333 ns on baf6822: default 29 of 30 and 16 of 20 (R25),
-       ``--seed 2`` 29 of 30 and 19 of 20, ``--seed 3`` 28 of 30 and 17 of 20
-       (record of R23 to R25); every survivor is proved equal in use by
+     - draws at 8.333 ns on 0be6394, as on baf6822: default 29 of 30 and 16
+       of 20 (R28), ``--seed 2`` 29 of 30 and 19 of 20, ``--seed 3`` 28 of 30
+       and 17 of 20 (record of R26 to R28); every survivor is proved equal in use by
        ``make proofs`` on the grade's RTL, 92 (``test_mode`` stuck at 1 in
        ``req_test_q``'s input) with ``test_mode`` held from reset and 26 by a
        proof added after the release commit, except two. 94 of the third draw
        is caught by the ``drop_count`` run on the grade's RTL at 8.333 ns
        (outside sign-off's 40 s). 110 of the second draw inverts bit 5 of the
        BIST address, so BIST visits the rows in another order whose down
-       elements still run exactly against its up elements. March C- then
-       reads the same data from a working SRAM, so no run can see it at the
-       pins, and it has no test and no proof
+       elements still mirror its up elements and a working SRAM returns the
+       same data. ``make bist-order`` checks the March C- order at the SRAMs'
+       ports and catches it (``make bist-order-case``), outside sign-off,
+       whose bench may not reach inside the design
      - none
 
 Hand-off views

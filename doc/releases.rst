@@ -4,6 +4,28 @@ Release history
 Each release of BBMUX closed the items below. The items still open and the
 current sign-off status are in the README, "Status".
 
+Release 2.3
+-----------
+
+Release 2.3 is commit 0be6394, recorded by runs R26 (A0), R27 (A1) and R28
+(BBMUX-120), each on a clean clone beside the locked files. It changes no
+design: the RTL, constraints, flow and layouts are release 2.2's, and the
+final DEFs of all three came out byte for byte as before.
+
+- ``make bist-order`` checks every BIST run at the ten SRAMs' functional
+  ports against March C- as the specification gives it (address order,
+  operations, written words, no other access), on A0's RTL, the grade's and
+  the final netlist. It catches the grade's mutant 110 (BIST address bit 5
+  read inverted), which no run could see at the pins
+  (``make bist-order-case``). Sign-off's bench may not reach inside the
+  design, so the checker runs outside it and sign-off's draws still list 110.
+- The testbench checks the CRC-8 of a data field's first UP against the
+  stream's previous data field, from the sent words, so every UP's CRC-8 is
+  now judged without the reference model.
+- The interface notes give the cycle at which a ``BIST.START`` still starts
+  its run ahead of a frame request: one cycle before the aligned edge that
+  registers ``out_req``. A start that takes effect at that edge is refused.
+
 Release 2.2
 -----------
 

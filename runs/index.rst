@@ -333,3 +333,38 @@ each run that decided something is linked in the last column.
      - 0 DRC, 0 router
      - 707,656 standard cells (35,929)
      - :doc:`r23_release`
+   * - R26
+     - 0be6394 (release 2.3, revision A0)
+     - clean clone beside the locked files, beside R27 and R28, the flow to
+       the merged GDS (R23's DEF byte for byte), ``make signoff`` with
+       ``--record``, bad-input cases
+     - +0.459 (sign-off)
+     - 0.00
+     - +0.068 (sign-off, SRAM pin, estimate)
+     - 0
+     - 0 DRC, 0 router
+     - 712,567 standard cells (36,504)
+     - :doc:`r26_release`
+   * - R27
+     - 0be6394 (release 2.3, revision A1)
+     - clean clone beside the locked files, A0 built again and patched (R24's
+       DEF byte for byte), ``make signoff-a1`` with ``--record`` to its end
+     - +0.459 (sign-off)
+     - 0.00
+     - +0.068 (sign-off, SRAM pin, estimate)
+     - 0
+     - 0 DRC, 0 router, 0 after the patch
+     - 712,567 standard cells (36,504), 0 added
+     - :doc:`r26_release`
+   * - R28
+     - 0be6394 (release 2.3, BBMUX-120)
+     - clean clone beside the locked files, the flow to the merged GDS (R25's
+       DEF byte for byte), whole sign-off run with ``--record``, path report,
+       port traces, own checks, views
+     - +0.203 (sign-off, SRAM pin, estimate)
+     - 0.00
+     - +0.043 (sign-off, SRAM pin, estimate)
+     - 0
+     - 0 DRC, 0 router
+     - 707,656 standard cells (35,929)
+     - :doc:`r26_release`
