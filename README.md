@@ -60,8 +60,8 @@ documents and records only.
 Every own check, path report, view check, port-trace comparison and
 bad-input case passed in the three runs. The record is
 [runs/r26_release.rst](runs/r26_release.rst), the history of releases is in
-[doc/releases.rst](doc/releases.rst), and `.ci/run` passed on a clean clone
-of efbcb48 (968 s). Revision B0's limits are among the locked files;
+[doc/releases.rst](doc/releases.rst), and `.ci/run` passed on clean clones
+of efbcb48 (968 s) and e1d2a95 (965 s). Revision B0's limits are among the locked files;
 B0 is deferred and not built.
 
 ## Open
